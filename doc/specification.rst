@@ -329,6 +329,13 @@ one word in steady state and must not stop the tiles. The FIFO is therefore
 4 entries deep (the head, which drives ``bankB_*``, and 3 skid entries) and
 never overflows. All tiles are held alike, so their phases stay aligned.
 
+A skid entry loads every arriving word while the write pointer names it, not
+only the words that must wait. The named entry is free unless all three hold
+words, and then the same edge moves the oldest, which the pointer also names,
+into the head. A word that goes straight to the head therefore writes only a
+free entry, and the entries' clock-gate enables follow the crossbar's valid and
+the registered pointer, without ``bankB_ready``.
+
 The head's input selects come from registered state alone, so the crossbar word
 passes one AND-OR level on its way into the head. The head stores the word
 inverted, because the PDK flop (``DFFHQNx1``) has only a QN output and the
@@ -1077,3 +1084,19 @@ The RTL is frozen from commit c26b79a, after the first full pass of the tile
 to GDS and the top through placement. A later change of ``rtl/`` needs a reason
 from a report, a review finding or a failing test, named in its commit
 message, and the same review as a change of the architecture.
+
+The table below lists each change after the freeze with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Reason
+   * - ``rtl/cds_bank_port.sv``
+     - A skid entry loads every arriving word that the write pointer names
+       (section 4.4); ``bankB_ready`` no longer reaches the entries'
+       clock-gate enables. The ports' behaviour is unchanged.
+     - Sign-off timing of the first routed top (run top-03): -39.5 ps setup
+       at SS on 35 endpoints, 33 of them these enables, through
+       ``bankB_ready`` or a tile's ``out_valid`` and the head's state.

@@ -27,6 +27,11 @@ handoff: tile-views $(TILE)/6_final.gds $(TOP)/6_final.gds
 # ----------------------------------------------------------------------------
 # Every level is rebuilt to GDS first; the command and the project's own
 # scripts then run in turn, each to its own folder, and the target fails
-# if any of them did.
-signoff: handoff
-	bash flow/signoff.sh
+# if any of them did. The tile's run needs only the tile, so with make -j2
+# it runs while the top is built; its verdict is kept for the final tally.
+.PHONY: signoff-tile
+signoff-tile: tile-views $(TILE)/6_final.gds
+	bash flow/signoff.sh tile
+
+signoff: signoff-tile handoff
+	bash flow/signoff.sh top

@@ -25,11 +25,31 @@ step() {
 }
 
 jobs=${SIGNOFF_JOBS:-8}
+part=${1:-top}
 
 # ----------------------------------------------------------------------------
-# The command, tile first: the top's levels check reads the tile's run
+# The tile's run, first: the top's levels check reads it
 # ----------------------------------------------------------------------------
-step signoff_tile signoff run signoff/cds_tile.toml --out build/signoff/cds_tile -j "$jobs"
+# Its tally is kept in a file, so that the top's part counts it; this part
+# itself always ends well, so that make goes on to build the top.
+if [ "$part" = tile ]; then
+    step signoff_tile signoff run signoff/cds_tile.toml --out build/signoff/cds_tile -j "$jobs"
+    echo "$passed $failed" >build/signoff/logs/tile.tally
+    exit 0
+fi
+if [ ! -f build/signoff/logs/tile.tally ]; then
+    echo "FAIL signoff_tile: no tally in build/signoff/logs/tile.tally (run make signoff-tile)"
+    failed=$((failed + 1))
+else
+    read -r tile_passed tile_failed <build/signoff/logs/tile.tally
+    passed=$((passed + tile_passed))
+    failed=$((failed + tile_failed))
+    echo "signoff_tile: $tile_passed passed, $tile_failed failed (build/signoff/logs/signoff_tile.log)"
+fi
+
+# ----------------------------------------------------------------------------
+# The command on the top
+# ----------------------------------------------------------------------------
 step signoff_top signoff run signoff/galatea_cds.toml --out build/signoff/galatea_cds -j "$jobs"
 
 # ----------------------------------------------------------------------------

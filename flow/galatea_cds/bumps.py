@@ -54,11 +54,14 @@ vertical = top_layer.getDirection() == "VERTICAL"
 # ----------------------------------------------------------------------------
 # Bump array
 # ----------------------------------------------------------------------------
-# As many bumps as fit with the whole footprint on the die, centred. On the
-# 458.73 x 172.26 um die that is 9 columns by 4 rows.
+# As many bumps as fit with the whole footprint on the die: 9 columns by 4
+# rows on the 458.73 x 172.26 um die. The rows are centred. The columns end
+# one half footprint from the east edge, where the bank ports and the
+# 1,320 east-edge port buffers draw the densest current; centred, they left
+# those buffers 29 um from the last column and 1.5% of drop on VDD.
 columns = math.floor((die_width - FOOTPRINT) / PITCH) + 1
 rows = math.floor((die_height - FOOTPRINT) / PITCH) + 1
-x_first = (die_width - (columns - 1) * PITCH) / 2
+x_first = die_width - FOOTPRINT / 2 - (columns - 1) * PITCH
 y_first = (die_height - (rows - 1) * PITCH) / 2
 
 

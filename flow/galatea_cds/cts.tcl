@@ -26,12 +26,96 @@ foreach port {scan_en test_mode} {
     insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) \
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+
+# The top's scan outputs were stitched after the port buffers went in, so
+# the chains' last flops drive them directly. insert_buffer stops on a net
+# that ends at a port, so each buffer is wired by hand beside its flop.
+set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_master [$bterm getName]_buffer]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block [$bterm getName]_buffered]
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+}
+
+# Synthesis leaves one tie cell of each kind, whose nets then cross the
+# die to tile pins and output ports. Each load gets a tie cell beside it.
+foreach tie [list $::env(TIELO_CELL) $::env(TIEHI_CELL)] {
+    repair_tie_fanout -separation 1.0 [join $tie /]
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 read_constraints $::env(SDC_FUNC)
 global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Unload strip rows beside weak rails
+# ----------------------------------------------------------------------------
+# The outermost rail of each strip loses its strap stacks over the tiles to
+# the unload pins before routing, and the straps of the north strip stop
+# short of the rail beside the tile halo. Rows on those rails carry no logic
+# over the tiles, so that only fill hangs on them.
+array set strip_rows {south {} north {}}
+set south_edge [tcl::mathfunc::min {*}[lmap tile {0 1 2 3} {[[$block findInst u_tile$tile] getBBox] yMin}]]
+set north_edge [tcl::mathfunc::max {*}[lmap tile {4 5 6 7} {[[$block findInst u_tile$tile] getBBox] yMax}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $south_edge} {
+        lappend strip_rows(south) [list [$box yMin] [$box yMax]]
+    } elseif {[$box yMin] >= $north_edge} {
+        lappend strip_rows(north) [list [$box yMin] [$box yMax]]
+    }
+}
+set kept_out {}
+foreach strip {south north} {
+    set spans [lsort -unique -integer -index 0 $strip_rows($strip)]
+    lappend kept_out [lindex $spans 0] [lindex $spans end]
+}
+# The blockages leave the fixed taps of those rows uncovered.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        set box [$inst getBBox]
+        lappend taps [list [$box xMin] [$box yMin] [$box xMax]]
+    }
+}
+foreach tile {0 1 2 3} {
+    set box [[$block findInst u_tile$tile] getBBox]
+    foreach span [lsort -unique $kept_out] {
+        lassign $span y1 y2
+        set x [$box xMin]
+        foreach tap [lsort -integer -index 0 $taps] {
+            lassign $tap tap_x1 tap_y tap_x2
+            if {$tap_y != $y1 || $tap_x2 <= $x || $tap_x1 >= [$box xMax]} {
+                continue
+            }
+            if {$tap_x1 > $x} {
+                odb::dbBlockage_create $block $x $y1 $tap_x1 $y2
+            }
+            set x $tap_x2
+        }
+        if {$x < [$box xMax]} {
+            odb::dbBlockage_create $block $x $y1 [$box xMax] $y2
+        }
+    }
+}
+puts "[llength [lsort -unique $kept_out]] strip rows kept free over the tiles"
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -207,6 +291,10 @@ report_trunk 5_cts_balanced
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# The failing endpoints are repaired first without the margin, so that the
+# margin's many near misses do not use up the passes that the worst paths
+# need.
+repair_timing -setup -setup_margin 0
 repair_timing -setup -setup_margin $::env(POST_TREE_SETUP_MARGIN)
 global_connect
 detailed_placement

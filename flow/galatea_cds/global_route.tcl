@@ -100,6 +100,7 @@ report_stage_figures 6_1_grt_unrepaired
 global_route -start_incremental
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0
 repair_timing -setup -setup_margin $::env(POST_TREE_SETUP_MARGIN)
 repair_hold
 global_connect

@@ -1,6 +1,6 @@
 # ============================================================================
 # stream.py
-# Top GDS with the kit's cells and the routed tile
+# Top GDS with kit cells and the routed tile
 # ============================================================================
 import os
 import sys

@@ -183,6 +183,15 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 export CLOCK_INSERTION_LIMIT = 600
 export CLOCK_SKEW_LIMIT      = 100
 
+# Detailed routing passes. On the first routed top the markers fell to one
+# after 16 passes, from about 50 at the eighth, so the top stops at 20 and
+# hands what is left to the sign-off's routing and drc checks.
+export TOP_ROUTE_END_ITERATION = 20
+
+# The top's detailed route is the longest stage and runs alone, so it takes
+# eight threads; the count is fixed so that the run repeats.
+TOP_ROUTE_THREADS = 8
+
 # ----------------------------------------------------------------------------
 # Stages: clock tree to GDS
 # ----------------------------------------------------------------------------
@@ -191,11 +200,6 @@ export CLOCK_SKEW_LIMIT      = 100
 TOP_CORNERS      = SS TT FF
 TOP_TREE_SCRIPTS = $(TOP_PNR_SCRIPTS) flow/scripts/post_tree.tcl flow/galatea_cds/trunk.tcl
 TOP_TREE_RUN     = env $(TOP_ENV) $(TOP_VIEWS_ENV) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) $(OPENROAD)
-
-# The tile's detailed routing and fill serve the top, with the top's
-# highest layer.
-TOP_ROUTE_RUN    = env $(TOP_ENV) $(TOP_VIEWS_ENV) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
-                   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) $(OPENROAD)
 
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/6_1_grt.odb
@@ -209,11 +213,12 @@ $(TOP)/5_cts.odb: $(TOP)/4_3_place.odb flow/galatea_cds/cts.tcl $(TOP_TREE_SCRIP
 $(TOP)/6_1_grt.odb: $(TOP)/5_cts.odb flow/galatea_cds/global_route.tcl $(TOP_TREE_SCRIPTS)
 	$(call run_stage,$(TOP),6_1_grt,$(TOP_TREE_RUN) flow/galatea_cds/global_route.tcl)
 
-$(TOP)/6_2_route.odb: $(TOP)/6_1_grt.odb flow/scripts/detail_route.tcl $(TOP_TREE_SCRIPTS)
-	$(call run_stage,$(TOP),6_2_route,$(TOP_ROUTE_RUN) flow/scripts/detail_route.tcl)
+$(TOP)/6_2_route.odb: $(TOP)/6_1_grt.odb flow/galatea_cds/detail_route.tcl $(TOP_TREE_SCRIPTS)
+	$(call run_stage,$(TOP),6_2_route,env ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_TREE_RUN) \
+	    flow/galatea_cds/detail_route.tcl)
 
-$(TOP)/6_3_fill.odb: $(TOP)/6_2_route.odb flow/scripts/fill.tcl $(TOP_TREE_SCRIPTS)
-	$(call run_stage,$(TOP),6_3_fill,$(TOP_ROUTE_RUN) flow/scripts/fill.tcl)
+$(TOP)/6_3_fill.odb: $(TOP)/6_2_route.odb flow/galatea_cds/fill.tcl $(TOP_TREE_SCRIPTS)
+	$(call run_stage,$(TOP),6_3_fill,$(TOP_TREE_RUN) flow/galatea_cds/fill.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/6_3_fill.odb flow/galatea_cds/final.tcl $(TOP_TREE_SCRIPTS)
 	$(call run_stage,$(TOP),6_final,env $(TOP_ENV) $(TOP_VIEWS_ENV) EXTRACT_CORNERS="$(TOP_CORNERS)" \

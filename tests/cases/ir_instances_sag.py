@@ -1,6 +1,6 @@
 # ============================================================================
 # ir_instances_sag.py
-# Top drop results with one tile instance 20 mV low
+# Top drop results with one tile 20 mV low
 # ============================================================================
 import csv
 import os
