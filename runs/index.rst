@@ -22,9 +22,12 @@ tile-03a  before 47cd0  routed     +26.7         0         +5.8        0        
 tile-03b  before 47cd0  routed     +36.1         0         +7.4        0         0       2,407
 tile-03c  47cd000       routed     +4.4          0         +6.5        0         0       2,439
 top-02    72b23ca       global rt  -0.7          -0.7      +10.0       0         1,155   40,079 (t)
+top-03    8e3899a (r)   sign-off   -39.5         -728.1    +1.1        0         1       40,165 (t)
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
-(i) ideal clocks. (t) with the eight tiles. The DRC figure of top-02 is the
-router's marker count when its detailed route was stopped. Run tile-03c gave SIGNOFF PASS
+(i) ideal clocks. (t) with the eight tiles. (r) with the top's own
+detailed-route and fill stages, committed in 847ec72. The DRC figures of
+top-02 and top-03 are the router's marker counts; the sign-off deck found
+no marker in top-03. Run tile-03c gave SIGNOFF PASS
 (``signoff run signoff/cds_tile.toml``); its figures are kept in
 ``runs/signoff.csv``, written by ``--record``.

@@ -4,7 +4,7 @@
 # ============================================================================
 source flow/scripts/platform.tcl
 
-read_db $out_dir/6_2_route.odb
+read_db $out_dir/6_2_eco.odb
 
 # Sites in the rows that no row cell covers. The tiles stand on no row,
 # so only cells of the CORE classes count.
@@ -38,7 +38,18 @@ proc router_markers {file} {
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-set routed_markers [router_markers $report_dir/6_2_route_checker.rpt]
+set routed_markers [router_markers $report_dir/6_2_eco_checker.rpt]
+
+# The strips' outer rows over the tiles were kept free of logic by placement
+# blockages in the clock-tree stage. Fill and decap belong there, so the
+# blockages go first.
+set block [ord::get_db_block]
+set blockages [$block getBlockages]
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+puts "[llength $blockages] placement blockages removed before fill"
+
 set gaps_before [empty_sites]
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -195,7 +195,7 @@ TOP_ROUTE_THREADS = 8
 # ----------------------------------------------------------------------------
 # Stages: clock tree to GDS
 # ----------------------------------------------------------------------------
-.PHONY: top-cts top-grt top-route top-fill top-final top-bumps top-stages
+.PHONY: top-cts top-grt top-route top-eco top-fill top-final top-bumps top-stages
 
 TOP_CORNERS      = SS TT FF
 TOP_TREE_SCRIPTS = $(TOP_PNR_SCRIPTS) flow/scripts/post_tree.tcl flow/galatea_cds/trunk.tcl
@@ -204,6 +204,7 @@ TOP_TREE_RUN     = env $(TOP_ENV) $(TOP_VIEWS_ENV) HOLD_BUFFER_PERCENT=$(TOP_HOL
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/6_1_grt.odb
 top-route: $(TOP)/6_2_route.odb
+top-eco: $(TOP)/6_2_eco.odb
 top-fill: $(TOP)/6_3_fill.odb
 top-final: $(TOP)/6_final.gds
 
@@ -217,7 +218,17 @@ $(TOP)/6_2_route.odb: $(TOP)/6_1_grt.odb flow/galatea_cds/detail_route.tcl $(TOP
 	$(call run_stage,$(TOP),6_2_route,env ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_TREE_RUN) \
 	    flow/galatea_cds/detail_route.tcl)
 
-$(TOP)/6_3_fill.odb: $(TOP)/6_2_route.odb flow/galatea_cds/fill.tcl $(TOP_TREE_SCRIPTS)
+# The last setup misses and router markers are mended by ECO on the routed
+# database: resized or new cells and marker nets are routed again, the rest
+# stays as routed.
+export ECO_SETUP_MARGIN = 5
+export ECO_KEEP_OUT     = 0.5
+
+$(TOP)/6_2_eco.odb: $(TOP)/6_2_route.odb flow/galatea_cds/eco.tcl $(TOP_TREE_SCRIPTS)
+	$(call run_stage,$(TOP),6_2_eco,env ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_TREE_RUN) \
+	    flow/galatea_cds/eco.tcl)
+
+$(TOP)/6_3_fill.odb: $(TOP)/6_2_eco.odb flow/galatea_cds/fill.tcl $(TOP_TREE_SCRIPTS)
 	$(call run_stage,$(TOP),6_3_fill,$(TOP_TREE_RUN) flow/galatea_cds/fill.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/6_3_fill.odb flow/galatea_cds/final.tcl $(TOP_TREE_SCRIPTS)
@@ -230,7 +241,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds flow/galatea_cds/stre
 
 # Wall time and figures of every stage in one table.
 top-stages:
-	@for stage in 5_cts 6_1_grt 6_2_route 6_3_fill 6_final; do \
+	@for stage in 5_cts 6_1_grt 6_2_route 6_2_eco 6_3_fill 6_final; do \
 	    printf '%-10s %s\n' $$stage "$$(cut -d' ' -f2- $(TOP)/logs/$$stage.time 2>/dev/null)"; \
 	    sed 's/^/           /' $(TOP)/reports/$${stage}_figures.txt 2>/dev/null; \
 	    sed 's/^/           /' $(TOP)/reports/$${stage}_trunk.txt 2>/dev/null; \

@@ -1,0 +1,189 @@
+# ============================================================================
+# eco.tcl
+# Top ECO on the routed database: last setup misses and markers
+# ============================================================================
+source flow/scripts/platform.tcl
+source flow/scripts/post_tree.tcl
+source flow/galatea_cds/trunk.tcl
+
+read_db $out_dir/6_2_route.odb
+source flow/galatea_cds/tile_views.tcl
+apply_dont_use
+set_parasitic_estimates
+set block [ord::get_db_block]
+
+# Signal nets named in a router marker report, supplies left out.
+proc marker_nets {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+# Supply markers: the signal net and the marker's box in um.
+proc supply_markers {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set markers {}
+    foreach {match first second x1 y1 x2 y2} [regexp -all -inline \
+            {srcs: net:(\S+) net:(\S+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        if {$first in {VDD VSS} && $second ni {VDD VSS}} {
+            lappend markers [list $second $x1 $y1 $x2 $y2]
+        } elseif {$second in {VDD VSS} && $first ni {VDD VSS}} {
+            lappend markers [list $first $x1 $y1 $x2 $y2]
+        }
+    }
+    return $markers
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the routed wires
+# ----------------------------------------------------------------------------
+# With the design routed, the resizer times each net on its extracted
+# parasitics (the routing stage's SPEF) until it changes the net, and on the
+# global route after.
+read_spef $out_dir/6_2_route.spef
+read_tree_constraints
+report_stage_figures 6_2_eco_before
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Only setup misses and a margin for the sign-off's own extraction are
+# repaired; the cells that did not change stay where they are while the
+# new and resized ones are legalized.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+if {[sta::worst_slack -min] < 0} {
+    repair_hold
+}
+
+# A marker between a signal and a supply is a pin under a strap's via
+# stack. The signal's cells beside it move out of a keep-out over the stack
+# while the placement is legalized.
+set moved {}
+set keep_outs {}
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($::env(ECO_KEEP_OUT) * $dbu)}]
+foreach marker [supply_markers $report_dir/6_2_route_drc.rpt] {
+    lassign $marker name x1 y1 x2 y2
+    set x1 [expr {round($x1 * $dbu) - $margin}]
+    set y1 [expr {round($y1 * $dbu) - $margin}]
+    set x2 [expr {round($x2 * $dbu) + $margin}]
+    set y2 [expr {round($y2 * $dbu) + $margin}]
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] eq "PLACED" && [$box xMin] < $x2 && [$box xMax] > $x1
+                && [$box yMin] < $y2 && [$box yMax] > $y1 && $inst ni $moved} {
+            lappend moved $inst
+        }
+    }
+    lappend keep_outs [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+}
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+            || $inst in $moved} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach keep_out $keep_outs {
+    odb::dbBlockage_destroy $keep_out
+}
+puts "[llength $moved] cells moved away from supply markers"
+
+global_connect
+check_legal_placement
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+# Every signal net of a new or resized cell, and every net of a router
+# marker, loses its wires; the router then routes only those.
+set reroute [marker_nets $report_dir/6_2_route_drc.rpt]
+set marker_count [llength $reroute]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $reroute} {
+            lappend reroute [$net getName]
+        }
+    }
+}
+foreach name $reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "marker net $name is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "[llength $changed] cells changed, [llength $reroute] nets to route again ($marker_count from markers)"
+# A few gcells near the moved cells may read overflow; the detailed router
+# judges the wires themselves.
+global_route -end_incremental -allow_congestion -verbose
+
+# With nothing to route again the routed database stands as it is.
+if {[llength $reroute] > 0} {
+    set_thread_count $::env(ROUTE_THREADS)
+    set_routing_layers \
+        -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
+        -clock  $::env(MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+    detailed_route \
+        -output_drc $report_dir/6_2_eco_drc.rpt \
+        -droute_end_iter $::env(TOP_ROUTE_END_ITERATION) \
+        -verbose 1
+    set_thread_count $::env(THREADS)
+    set markers [drt::detailed_route_num_drvs]
+} else {
+    file copy -force $report_dir/6_2_route_drc.rpt $report_dir/6_2_eco_drc.rpt
+    set markers 0
+}
+
+# ----------------------------------------------------------------------------
+# Database, markers and timing
+# ----------------------------------------------------------------------------
+# As in the routing stage, the database is kept with any marker left, and
+# the sign-off's routing and drc checks fail on it.
+write_stage 6_2_eco
+if {$markers > 0} {
+    puts "FAIL the ECO's detailed routing ends with $markers markers, listed in $report_dir/6_2_eco_drc.rpt"
+}
+drt::check_drc -output_file $report_dir/6_2_eco_checker.rpt
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/6_2_eco.spef
+read_spef $out_dir/6_2_eco.spef
+read_tree_constraints
+report_trunk 6_2_eco
+report_design_area
+report_stage_figures 6_2_eco [list \
+    "cells changed" [llength $changed] "" \
+    "nets routed again" [llength $reroute] "" \
+    "router markers" $markers ""]
