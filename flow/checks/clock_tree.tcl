@@ -17,10 +17,16 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design galatea_cds
 
+# The eight instances by name; cells that the flow names after a tile (tie
+# cells beside its pins) are not instances of it.
 set tile_count 0
-foreach inst [get_cells u_tile*] {
+for {set tile 0} {$tile < 8} {incr tile} {
+    set inst [get_cells -quiet u_tile$tile]
+    if {$inst eq ""} {
+        error "u_tile$tile is missing from the flat netlist"
+    }
     if {[get_property $inst ref_name] ne "cds_tile"} {
-        error "[get_full_name $inst] is not a cds_tile"
+        error "u_tile$tile is not a cds_tile"
     }
     incr tile_count
 }
@@ -67,7 +73,7 @@ dict for {pin corners} [dict get $latencies clk] {
         set latest [list $arrival $name]
     }
     incr count
-    if {[string match u_tile* $name]} {
+    if {[string match {u_tile[0-7]/*} $name]} {
         incr tile_registers
     }
 }

@@ -40,10 +40,13 @@ foreach bterm [$block getBTerms] {
     if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
-    set buffer [odb::dbInst_create $block $port_master [$bterm getName]_buffer]
+    # Names without brackets: a bracket inside a flat name is written
+    # unescaped for a net in the SPEF and breaks its reading.
+    set base [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $port_master ${base}_buffer]
     $buffer setLocation {*}[[$driver getInst] getLocation]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block [$bterm getName]_buffered]
+    set output [odb::dbNet_create $block ${base}_buffered]
     $bterm disconnect
     $bterm connect $output
     [$buffer findITerm A] connect $net
