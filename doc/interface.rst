@@ -341,9 +341,9 @@ The latch array and the frame-buffer banks must clock their port registers at
 this block's mean register insertion, at each corner, within 30 ps. That
 arrival is what the SDC's ``at_mean_arrival`` returns, and the port budgets
 count from it. The first target is 450 ps after the edge at the ``clk`` pin.
-After the top's clock tree and global route (run top-02) the mean insertion
-at the top's registers is 456.2 ps at SS and 284.6 ps at FF; the values of the
-routed top replace these once it is extracted. The tile's own tree, from its
+On the routed and extracted top (run full-01, sign-off's clock figures) the
+mean insertion at the top's registers is 443.7 ps at SS, 344.3 ps at TT and
+287.5 ps at FF; ``hclk``'s is 186.8, 137.6 and 109.8 ps. The tile's own tree, from its
 ``clk`` pin, has a mean insertion of 197.2 ps at SS and 114.8 ps at FF on the
 routed tile (run tile-03c).
 

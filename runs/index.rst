@@ -23,11 +23,17 @@ tile-03b  before 47cd0  routed     +36.1         0         +7.4        0        
 tile-03c  47cd000       routed     +4.4          0         +6.5        0         0       2,439
 top-02    72b23ca       global rt  -0.7          -0.7      +10.0       0         1,155   40,079 (t)
 top-03    8e3899a (r)   sign-off   -39.5         -728.1    +1.1        0         1       40,165 (t)
+top-04    d42599c (e)   ECO        +9.4          0         +5.4        0         0       40,154 (t)
+full-01   20ebcbf       sign-off   +4.4          0         +6.5        0         0       2,439
+full-01   20ebcbf       sign-off   +3.7 (t)      0         +2.6        0         0       40,154 (t)
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
-(i) ideal clocks. (t) with the eight tiles. (r) with the top's own
+(i) ideal clocks. (t) the top, with the eight tiles; the first full-01 row
+is the tile. (e) built from 847ec72, its ECO and later stages from d42599c;
+final-stage figures. (r) with the top's own
 detailed-route and fill stages, committed in 847ec72. The DRC figures of
 top-02 and top-03 are the router's marker counts; the sign-off deck found
-no marker in top-03. Run tile-03c gave SIGNOFF PASS
+no marker in top-03. Run full-01 is ``make signoff`` from a clean checkout:
+the tile gave SIGNOFF PASS again, the top's verdict is in its record. Run tile-03c gave SIGNOFF PASS
 (``signoff run signoff/cds_tile.toml``); its figures are kept in
 ``runs/signoff.csv``, written by ``--record``.
