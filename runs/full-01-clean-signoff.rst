@@ -53,9 +53,14 @@ and ended with no marker::
     SIGNOFF FAIL galatea_cds (not signed off): 26 passed; failed: ir, clocks, electrical; open: record; not applicable: frozen, antenna, rebuilt, faults
 
 At this commit ``signoff/pending`` held only the record row, so the three
-failing checks made the verdict FAIL; the next commit lists each of them as a
-pending row with its figure and cause. The failing items, each with its
-cause, are listed in the next table.
+failing checks made the verdict FAIL. With each of them a pending row with its
+figure and cause (commit 9e885da), the top's sign-off ran once more on the
+same build with ``--record`` (the record row left out, since that run writes
+the top's figures into ``runs/signoff.csv``)::
+
+    SIGNOFF OPEN galatea_cds (not signed off): 26 passed; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failing items, each with its cause, are listed in the next table.
 
 ==================  ===========================================  ==========================================
 item                figure                                       cause
@@ -71,7 +76,7 @@ clocks slew/TT      60.10 ps (at most 60) at                     an hclk leaf ne
                     shift
 electrical slew/SS  0.3255 ns (at most 0.32) at ``_14529_/Y``    an INVx2 after a configuration register
                                                                  drives ``cfg_offset[59]`` across the spine
-record              no row of the top                            first full run; listed as pending
+record              no row of the top                            first full run; recorded by the second run
 ==================  ===========================================  ==========================================
 
 Setup passed at every corner and mode (worst +3.7 ps at SS, func, from

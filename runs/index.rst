@@ -34,6 +34,8 @@ final-stage figures. (r) with the top's own
 detailed-route and fill stages, committed in 847ec72. The DRC figures of
 top-02 and top-03 are the router's marker counts; the sign-off deck found
 no marker in top-03. Run full-01 is ``make signoff`` from a clean checkout:
-the tile gave SIGNOFF PASS again, the top's verdict is in its record. Run tile-03c gave SIGNOFF PASS
+the tile gave SIGNOFF PASS again; the top gave SIGNOFF FAIL, and SIGNOFF
+OPEN on the same build once its three misses were pending rows (its figures
+are in ``runs/signoff.csv`` from that run's ``--record``). Run tile-03c gave SIGNOFF PASS
 (``signoff run signoff/cds_tile.toml``); its figures are kept in
 ``runs/signoff.csv``, written by ``--record``.

@@ -12,3 +12,17 @@ cds_tile,setup_slack_ns,0.004354
 cds_tile,synth_cells,15222
 cds_tile,timed_endpoints,10604
 cds_tile,wire_length_um,94014.6
+galatea_cds,bench_codes_per_cycle,96
+galatea_cds,cell_area_um2,5218.27
+galatea_cds,core_area_um2,78773.1
+galatea_cds,die_area_um2,79020.8
+galatea_cds,excepted_endpoints,650
+galatea_cds,exceptions,16
+galatea_cds,hold_slack_ns,0.002614
+galatea_cds,max_delays_ns,10.941
+galatea_cds,period_ns,0.941
+galatea_cds,power_mw,72.941
+galatea_cds,setup_slack_ns,0.003667
+galatea_cds,synth_cells,18440
+galatea_cds,timed_endpoints,34693
+galatea_cds,wire_length_um,809839

@@ -43,7 +43,7 @@ both levels is run full-01: `make signoff` from a clean checkout of commit
 | clock insertion and skew, flat over both levels | 600 ps, 100 ps | 487.1 ps, 79.9 ps at SS (func) | full-01 |
 | clock slew (sign-off, TT) | 60 ps | **60.10 ps at one hclk register: missed** | full-01 |
 | flat timing across the levels | 0 or better | **-2.8 ps setup at SS (func): missed**; hold 0.0 ps at FF | full-01 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: ir, clocks, electrical missed, record open; 26 checks passed | full-01 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** at the clean run (ir, clocks, electrical missed; 26 checks passed); **SIGNOFF OPEN** on the same build with those three pending | full-01 |
 | SLVT share | at most 32% | 0% (LVT only) | full-01 |
 | tile outline | 1:2.5 at 52% | 103.68 x 42.12 um die, core aspect 2.46, 51.8% | tile-01 |
 | top outline | -- | 458.73 x 172.26 um die (79,021 um2) | top-01 |
@@ -95,8 +95,6 @@ Open (each miss of the top stands in `signoff/pending`):
 - flat timing: setup -2.8 ps at SS from tile 2's `out_valid` into bank 2's
   head, 6.5 ps worse than the top's sign-off on the tile's Liberty view, so
   the tile's output budget needs that margin;
-- the top's figures are not yet in `runs/signoff.csv` (its record check is
-  pending until the top signs off);
 - the sign-off's DRC ran on 166 of the die's 828 windows, as the command
   draws them;
 - the output stage holds one 288-bit word with `LANES` = 24 where the
