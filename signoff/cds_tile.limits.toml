@@ -27,3 +27,8 @@ ir_drop_pct = 1.0
 # Signal layers M1 to M6
 [routing]
 top_layer = "M6"
+
+# Outline at RTL freeze: 52% starting utilization, both 288-bit output entries included
+[[goal]]
+figure = "die_area_um2"
+max    = 4700

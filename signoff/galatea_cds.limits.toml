@@ -60,3 +60,8 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_codes_per_cycle"
 min    = 96.0
+
+# Outline at RTL freeze: two rows of four tiles, channels of at most 10 um, the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 83500
