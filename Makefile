@@ -82,7 +82,7 @@ $(TILE)/4_3_place.lef: $(TILE)/4_3_place.odb
 # ----------------------------------------------------------------------------
 .PHONY: tile-cts tile-grt tile-route tile-fill tile-final tile-views tile-stages
 
-ROUTE_SCRIPTS = $(PNR_SCRIPTS) flow/scripts/post_tree.tcl
+ROUTE_SCRIPTS = $(PNR_SCRIPTS) flow/scripts/post_tree.tcl flow/scripts/leaf_span.tcl
 TILE_VIEWS    = $(TILE)/views
 TILE_CORNERS  = SS TT FF
 
@@ -117,7 +117,7 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb flow/scripts/stream.py
 # Each timing view comes from a session that holds its own corner alone.
 $(TILE_VIEWS)/cds_tile_%.lib: $(TILE)/6_final.odb flow/scripts/views.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,$(TILE),7_views_$*,env $(TILE_ENV) FLOW_CORNERS=$* \
-	    $(OPENROAD) flow/scripts/views.tcl)
+	    VIEW_CLOCK_SLEW="$(TILE_CLOCK_SLEW)" $(OPENROAD) flow/scripts/views.tcl)
 
 $(TILE_VIEWS)/cds_tile.lef: $(TILE)/6_final.odb flow/scripts/views.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,$(TILE),7_views,env $(TILE_ENV) FLOW_CORNERS=SS VIEW=abstract \

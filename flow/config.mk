@@ -73,6 +73,13 @@ export PLAIN_FLOP             = DFFHQNx1_ASAP7_75t_$(PRIMARY_VT)
 export SCAN_CHAINS            = 4
 export CHAIN_BALANCE          = 1
 
+# Functional mode holds these ports by case analysis, so buffer_ports
+# passes over them and repair_design leaves their nets alone.
+export CASE_PORTS             = scan_en test_mode
+
+# The stitch stage buffers the scan ports of the chains it builds.
+export SCAN_PORT_BUFFERS      = 1
+
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
@@ -86,6 +93,7 @@ export SETUP_MARGIN           = 0
 export WNS_TARGET             = -47
 export PNR_DONT_USE           = *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG* \
                                 ASYNC_DFF* DFFASRHQNx1*
+export PORT_BUFFER            = BUFx2_ASAP7_75t_$(PRIMARY_VT)
 
 # Repair removes synthesis buffers and adds its own, so the placed
 # utilization may move either way from the start.
@@ -93,10 +101,19 @@ export PLACED_UTILIZATION_MIN = 48
 export PLACED_UTILIZATION_MAX = 60
 
 # ----------------------------------------------------------------------------
+# Level scripts
+# ----------------------------------------------------------------------------
+# The stages from the clock tree on source the level's checks of its
+# views and its clock trunk from these, both empty for the tile.
+export LEVEL_CHECKS           =
+export CLOCK_TRUNK            =
+
+# Clocks whose leaf nets are held to a sink span, with the span in um
+export LEAF_SPAN_LIMITS       =
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-export PORT_BUFFER            = BUFx2_ASAP7_75t_$(PRIMARY_VT)
-
 # Extraction after routing put the rotator's select nets, 90 loads each, up
 # to 18 ps over the 320 ps slew limit, where global-route estimates had 200
 # to 254 ps. Repairs after placement keep 20% and split such nets.
@@ -112,6 +129,7 @@ export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_$(PRIMARY_VT)
 # the long paths of the spine inputs. At 10 ps one such buffer cost a
 # cfg_rows path 78 ps at SS.
 export POST_TREE_SETUP_MARGIN = 40
+export REPAIR_MISSES_FIRST    = 0
 export HOLD_MARGIN            = 10
 export HOLD_BUFFER            = HB4xp67_ASAP7_75t_$(PRIMARY_VT)
 export HOLD_BUFFER_PERCENT    = 20
@@ -127,10 +145,12 @@ export GRT_ITERATIONS         = 50
 # ----------------------------------------------------------------------------
 export ROUTE_THREADS          = 4
 export ROUTE_END_ITERATION    = 64
+export ROUTE_KEEP_MARKERS     = 0
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
+export ROUTED_STAGE           = 6_2_route
 export FILL_CELLS             = $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
                                   $(cell)_ASAP7_75t_$(PRIMARY_VT))
 
@@ -141,3 +161,8 @@ export LIBS_TT                = $(strip $(call asap7_libs,TT))
 export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
 export STREAM_LAYERS          = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS               = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(PRIMARY_VT)_220121a.gds
+
+# Clock edge at a tile's clk pin that the tile's timing views assume, in ps
+# by corner: the slowest of the eight on the routed top of run full-01. The
+# flat timing covers what a different edge on a later tree changes.
+export TILE_CLOCK_SLEW        = SS 46.7 TT 39.9 FF 37.1

@@ -4,10 +4,8 @@
 # ============================================================================
 source flow/scripts/platform.tcl
 source flow/scripts/post_tree.tcl
-source flow/galatea_cds/trunk.tcl
 
-read_db $out_dir/6_2_route.odb
-source flow/galatea_cds/tile_views.tcl
+read_stage 6_2_route
 apply_dont_use
 set_parasitic_estimates
 set block [ord::get_db_block]
@@ -61,10 +59,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Only setup misses and a margin for the sign-off's own extraction are
-# repaired; the cells that did not change stay where they are while the
-# new and resized ones are legalized.
+# Slew and capacitance are repaired on the extracted wires with a margin of
+# their own, then setup misses with a margin for the sign-off's extraction.
+# The cells that did not change stay where they are while the new and
+# resized ones are legalized.
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 if {[sta::worst_slack -min] < 0} {
     repair_hold
@@ -150,16 +150,7 @@ global_route -end_incremental -allow_congestion -verbose
 
 # With nothing to route again the routed database stands as it is.
 if {[llength $reroute] > 0} {
-    set_thread_count $::env(ROUTE_THREADS)
-    set_routing_layers \
-        -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
-        -clock  $::env(MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
-    detailed_route \
-        -output_drc $report_dir/6_2_eco_drc.rpt \
-        -droute_end_iter $::env(TOP_ROUTE_END_ITERATION) \
-        -verbose 1
-    set_thread_count $::env(THREADS)
-    set markers [drt::detailed_route_num_drvs]
+    set markers [route_details $report_dir/6_2_eco_drc.rpt]
 } else {
     file copy -force $report_dir/6_2_route_drc.rpt $report_dir/6_2_eco_drc.rpt
     set markers 0
@@ -176,11 +167,7 @@ if {$markers > 0} {
 }
 drt::check_drc -output_file $report_dir/6_2_eco_checker.rpt
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/6_2_eco.spef
-read_spef $out_dir/6_2_eco.spef
-read_tree_constraints
+time_extracted 6_2_eco
 report_trunk 6_2_eco
 report_design_area
 report_stage_figures 6_2_eco [list \

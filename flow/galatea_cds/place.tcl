@@ -18,8 +18,12 @@ set_routing_layers \
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The configuration words cross the spine to all eight tiles and take
+# their buffers here. With no margin at this stage one of them still read
+# 325.5 ps of slew at SS after routing, against 320 (run full-01), so the
+# margins of the later stages hold from placement on.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 global_connect
 

@@ -43,10 +43,15 @@ export TOP_PIN_DEPTH     = 0.2
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# At 10.8 um pitches the top dropped 1.79% on VSS (run full-01). Solved
+# with the sign-off's cell powers, an ideal M8 and M9 mesh took 0.93 points
+# off that figure and ideal M2-to-M7 stacks 0.82. Halving both pitches gave
+# 0.59% on VSS and 0.61% on VDD. Global routing used 0.8% of M7, and the
+# mesh layers carry power only, so the denser straps cost no signal tracks.
 export TOP_M7_WIDTH      = 0.544
-export TOP_M7_PITCH      = 10.8
+export TOP_M7_PITCH      = 5.4
 export TOP_MESH_WIDTH    = 1.6
-export TOP_MESH_PITCH    = 10.8
+export TOP_MESH_PITCH    = 5.4
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -99,9 +104,11 @@ $(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb $(TOP_TILE_VIEWS) flow/scripts/scan_re
 $(TOP)/4_1_gpl.odb: $(TOP)/3_scan.odb flow/galatea_cds/global_place.tcl constraints/galatea_cds.func.sdc $(TOP_PNR_SCRIPTS)
 	$(call run_stage,$(TOP),4_1_gpl,$(TOP_RUN) flow/galatea_cds/global_place.tcl)
 
+# The top's own scan outputs get their port buffers in the clock-tree stage.
+# Its own scan inputs get none.
 $(TOP)/4_2_stitch.odb: $(TOP)/4_1_gpl.odb flow/scripts/scan_stitch.tcl $(TOP_PNR_SCRIPTS)
 	$(call run_stage,$(TOP),4_2_stitch,env $(TOP_ENV) $(TOP_VIEWS_ENV) \
-	    SCAN_CHAINS="$(TOP_SCAN_CHAINS)" $(OPENROAD) flow/scripts/scan_stitch.tcl)
+	    SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_PORT_BUFFERS=0 $(OPENROAD) flow/scripts/scan_stitch.tcl)
 
 $(TOP)/4_3_place.odb: $(TOP)/4_2_stitch.odb flow/galatea_cds/place.tcl constraints/galatea_cds.func.sdc $(TOP_PNR_SCRIPTS)
 	$(call run_stage,$(TOP),4_3_place,$(TOP_RUN) flow/galatea_cds/place.tcl)
@@ -179,6 +186,13 @@ export TOP_BALANCE_ROUNDS    = 40
 # instance count that serves the tile.
 export TOP_HOLD_BUFFER_PERCENT = 40
 
+# One hclk leaf net spanned 92 um along the spine and read 60.10 ps of
+# clock slew at TT against 60 (run full-01). Leaf nets of hclk are held to
+# 40 um of sink span after the tree is built. On the tree of that run this
+# moved one register to a leaf whose driver is 4.7 um away, where its clock
+# slew is 13.4 ps at FF on placement parasitics.
+export TOP_HCLK_LEAF_SPAN    = 40
+
 # Limits of the specification, clk registers of every tile and the top
 export CLOCK_INSERTION_LIMIT = 600
 export CLOCK_SKEW_LIMIT      = 100
@@ -198,8 +212,22 @@ TOP_ROUTE_THREADS = 8
 .PHONY: top-cts top-grt top-route top-eco top-fill top-final top-bumps top-stages
 
 TOP_CORNERS      = SS TT FF
-TOP_TREE_SCRIPTS = $(TOP_PNR_SCRIPTS) flow/scripts/post_tree.tcl flow/galatea_cds/trunk.tcl
-TOP_TREE_RUN     = env $(TOP_ENV) $(TOP_VIEWS_ENV) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) $(OPENROAD)
+TOP_TREE_SCRIPTS = $(TOP_PNR_SCRIPTS) flow/scripts/post_tree.tcl flow/scripts/leaf_span.tcl \
+                   flow/galatea_cds/trunk.tcl
+
+# The stage scripts of both levels read the top's values under the common
+# names. The routed database is kept with its markers, so that the later
+# stages and the sign-off judge the rest of the top.
+TOP_TREE_ENV     = LEVEL_CHECKS=flow/galatea_cds/tile_views.tcl \
+                   CLOCK_TRUNK=flow/galatea_cds/trunk.tcl \
+                   HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
+                   REPAIR_MISSES_FIRST=1 \
+                   LEAF_SPAN_LIMITS="hclk $(TOP_HCLK_LEAF_SPAN)" \
+                   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+                   ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+                   ROUTE_KEEP_MARKERS=1 \
+                   ROUTED_STAGE=6_2_eco
+TOP_TREE_RUN     = env $(TOP_ENV) $(TOP_VIEWS_ENV) $(TOP_TREE_ENV) $(OPENROAD)
 
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/6_1_grt.odb
@@ -208,36 +236,37 @@ top-eco: $(TOP)/6_2_eco.odb
 top-fill: $(TOP)/6_3_fill.odb
 top-final: $(TOP)/6_final.gds
 
-$(TOP)/5_cts.odb: $(TOP)/4_3_place.odb flow/galatea_cds/cts.tcl $(TOP_TREE_SCRIPTS)
-	$(call run_stage,$(TOP),5_cts,$(TOP_TREE_RUN) flow/galatea_cds/cts.tcl)
+$(TOP)/5_cts.odb: $(TOP)/4_3_place.odb flow/scripts/cts.tcl $(TOP_TREE_SCRIPTS)
+	$(call run_stage,$(TOP),5_cts,$(TOP_TREE_RUN) flow/scripts/cts.tcl)
 
-$(TOP)/6_1_grt.odb: $(TOP)/5_cts.odb flow/galatea_cds/global_route.tcl $(TOP_TREE_SCRIPTS)
-	$(call run_stage,$(TOP),6_1_grt,$(TOP_TREE_RUN) flow/galatea_cds/global_route.tcl)
+$(TOP)/6_1_grt.odb: $(TOP)/5_cts.odb flow/scripts/global_route.tcl $(TOP_TREE_SCRIPTS)
+	$(call run_stage,$(TOP),6_1_grt,$(TOP_TREE_RUN) flow/scripts/global_route.tcl)
 
-$(TOP)/6_2_route.odb: $(TOP)/6_1_grt.odb flow/galatea_cds/detail_route.tcl $(TOP_TREE_SCRIPTS)
+$(TOP)/6_2_route.odb: $(TOP)/6_1_grt.odb flow/scripts/detail_route.tcl $(TOP_TREE_SCRIPTS)
 	$(call run_stage,$(TOP),6_2_route,env ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_TREE_RUN) \
-	    flow/galatea_cds/detail_route.tcl)
+	    flow/scripts/detail_route.tcl)
 
 # The last setup misses and router markers are mended by ECO on the routed
 # database: resized or new cells and marker nets are routed again, the rest
 # stays as routed.
 export ECO_SETUP_MARGIN = 5
+export ECO_SLEW_MARGIN  = 10
 export ECO_KEEP_OUT     = 0.5
 
 $(TOP)/6_2_eco.odb: $(TOP)/6_2_route.odb flow/galatea_cds/eco.tcl $(TOP_TREE_SCRIPTS)
 	$(call run_stage,$(TOP),6_2_eco,env ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_TREE_RUN) \
 	    flow/galatea_cds/eco.tcl)
 
-$(TOP)/6_3_fill.odb: $(TOP)/6_2_eco.odb flow/galatea_cds/fill.tcl $(TOP_TREE_SCRIPTS)
-	$(call run_stage,$(TOP),6_3_fill,$(TOP_TREE_RUN) flow/galatea_cds/fill.tcl)
+$(TOP)/6_3_fill.odb: $(TOP)/6_2_eco.odb flow/scripts/fill.tcl $(TOP_TREE_SCRIPTS)
+	$(call run_stage,$(TOP),6_3_fill,$(TOP_TREE_RUN) flow/scripts/fill.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/6_3_fill.odb flow/galatea_cds/final.tcl $(TOP_TREE_SCRIPTS)
-	$(call run_stage,$(TOP),6_final,env $(TOP_ENV) $(TOP_VIEWS_ENV) EXTRACT_CORNERS="$(TOP_CORNERS)" \
-	    $(OPENROAD) flow/galatea_cds/final.tcl)
+$(TOP)/6_final.odb: $(TOP)/6_3_fill.odb flow/scripts/final.tcl $(TOP_TREE_SCRIPTS)
+	$(call run_stage,$(TOP),6_final,env EXTRACT_CORNERS="$(TOP_CORNERS)" $(TOP_TREE_RUN) \
+	    flow/scripts/final.tcl)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds flow/galatea_cds/stream.py
-	$(call run_stage,$(TOP),6_stream,env $(TOP_ENV) MACRO_LEFS=$(TOP_TILE_LEF) TILE_GDS=$(TILE)/6_final.gds \
-	    klayout -zz -r flow/galatea_cds/stream.py)
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds flow/scripts/stream.py
+	$(call run_stage,$(TOP),6_stream,env $(TOP_ENV) MACRO_LEFS=$(TOP_TILE_LEF) MACRO_GDS=$(TILE)/6_final.gds \
+	    klayout -zz -r flow/scripts/stream.py)
 
 # Wall time and figures of every stage in one table.
 top-stages:

@@ -1,11 +1,11 @@
 # ============================================================================
 # detail_route.tcl
-# Detailed routing to zero markers
+# Detailed routing, markers and extracted timing
 # ============================================================================
 source flow/scripts/platform.tcl
 source flow/scripts/post_tree.tcl
 
-read_db $out_dir/6_1_grt.odb
+read_stage 6_1_grt
 apply_dont_use
 set_parasitic_estimates
 if {![grt::have_routes]} {
@@ -15,27 +15,23 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set_thread_count $::env(ROUTE_THREADS)
-set_routing_layers \
-    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set markers [route_details $report_dir/6_2_route_drc.rpt]
 
-detailed_route \
-    -output_drc $report_dir/6_2_route_drc.rpt \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -verbose 1
-set_thread_count $::env(THREADS)
-
-set markers [drt::detailed_route_num_drvs]
-if {$markers > 0} {
+# ----------------------------------------------------------------------------
+# Database and markers
+# ----------------------------------------------------------------------------
+# With ROUTE_KEEP_MARKERS the database is kept even with markers, so that
+# the later stages and the sign-off judge the rest of the level. Sign-off's
+# routing and drc checks fail on every marker, and the count goes into the
+# stage figures.
+if {$markers > 0 && !$::env(ROUTE_KEEP_MARKERS)} {
     write_db $out_dir/6_2_route_failed.odb
     error "detailed routing ends with $markers markers, listed in $report_dir/6_2_route_drc.rpt"
 }
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
 write_stage 6_2_route
+if {$markers > 0} {
+    puts "FAIL detailed routing ends with $markers markers, listed in $report_dir/6_2_route_drc.rpt"
+}
 
 # A bare check marks false violations at its tile edges. The fill stage
 # holds its own check to these.
@@ -45,11 +41,12 @@ utl::teeFileBegin $report_dir/6_2_route_wire_length.txt
 report_wire_length -detailed_route -summary
 utl::teeFileEnd
 
-# Extraction drops the router's patches, so it follows the saved database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/6_2_route.spef
-read_spef $out_dir/6_2_route.spef
-read_tree_constraints
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+time_extracted 6_2_route
+if {[has_trunk]} {
+    report_trunk 6_2_route
+}
 report_design_area
 report_stage_figures 6_2_route [list "router markers" $markers ""]

@@ -4,9 +4,10 @@
 # ============================================================================
 source flow/scripts/platform.tcl
 
-read_db $out_dir/6_2_route.odb
+read_db $out_dir/$::env(ROUTED_STAGE).odb
 
-# Sites in the rows that no instance covers.
+# Sites in the rows that no row cell covers. Hardened blocks stand on no
+# row, so only cells of the CORE classes count.
 proc empty_sites {} {
     set block [ord::get_db_block]
     set row_area 0.0
@@ -19,7 +20,7 @@ proc empty_sites {} {
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isCoreAutoPlaceable] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        if {[string match CORE* [$master getType]]} {
             set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
         }
     }
@@ -37,7 +38,18 @@ proc router_markers {file} {
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-set routed_markers [router_markers $report_dir/6_2_route_checker.rpt]
+set routed_markers [router_markers $report_dir/$::env(ROUTED_STAGE)_checker.rpt]
+
+# Placement blockages keep logic off rows where only fill belongs (the
+# top's strip rows over the tiles, from the clock-tree stage), so they go
+# first.
+set block [ord::get_db_block]
+set blockages [$block getBlockages]
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+puts "[llength $blockages] placement blockages removed before fill"
+
 set gaps_before [empty_sites]
 filler_placement $::env(FILL_CELLS)
 global_connect

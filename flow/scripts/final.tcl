@@ -5,7 +5,7 @@
 source flow/scripts/platform.tcl
 source flow/scripts/post_tree.tcl
 
-read_db $out_dir/6_3_fill.odb
+read_stage 6_3_fill
 global_connect
 check_supply_pins
 
@@ -49,7 +49,7 @@ foreach corner $::env(FLOW_CORNERS) {
 # ----------------------------------------------------------------------------
 read_tree_constraints
 check_constraints
-report_clock_tree 6_final
+report_clock_trees 6_final
 report_design_area
 set missed [report_stage_figures 6_final]
 if {[llength $missed]} {

@@ -1,6 +1,6 @@
 # ============================================================================
 # global_place.tcl
-# Timing-driven global placement at the slow corner
+# Port buffers and timing-driven global placement
 # ============================================================================
 source flow/scripts/platform.tcl
 
@@ -9,6 +9,16 @@ read_constraints $::env(SDC_FUNC)
 apply_dont_use
 set_parasitic_estimates
 check_constraints
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches meets a buffer of its own, in place before
+# placement and repair. buffer_ports passes over clk, over the ports that
+# case analysis holds and over the scan ports, which have no chains yet.
+# The stitch stage buffers the scan ports.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+buffer_case_ports
 
 # ----------------------------------------------------------------------------
 # Placement

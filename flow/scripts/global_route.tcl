@@ -5,12 +5,20 @@
 source flow/scripts/platform.tcl
 source flow/scripts/post_tree.tcl
 
-read_db $out_dir/5_cts.odb
+read_stage 5_cts
 apply_dont_use
 set_parasitic_estimates
 estimate_parasitics -placement
 read_tree_constraints
 check_constraints
+
+# The top clears the strap stacks beside its unload pins first.
+set figures {overflow 0 ""}
+if {[has_trunk]} {
+    set removed [clear_strip_stacks]
+    puts "$removed strap stack shapes removed beside the unload pins"
+    lappend figures "stack shapes removed" $removed ""
+}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -38,7 +46,7 @@ report_stage_figures 6_1_grt_unrepaired
 global_route -start_incremental
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(POST_TREE_SETUP_MARGIN)
+repair_tree_setup
 repair_hold
 global_connect
 detailed_placement
@@ -55,7 +63,10 @@ check_constraints
 
 estimate_parasitics -global_routing
 report_clock_tree 6_1_grt
+if {[has_trunk]} {
+    report_trunk 6_1_grt
+}
 report_design_area
-report_stage_figures 6_1_grt {overflow 0 ""}
+report_stage_figures 6_1_grt $figures
 
 write_stage 6_1_grt

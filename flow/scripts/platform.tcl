@@ -134,6 +134,87 @@ proc report_stage_timing {stage} {
     puts $summary
 }
 
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+
+# The level's view checks (LEVEL_CHECKS) run on the database as read, and
+# its clock trunk procedures (CLOCK_TRUNK) come after them.
+proc read_stage {name} {
+    read_db $::out_dir/$name.odb
+    foreach script [concat $::env(LEVEL_CHECKS) $::env(CLOCK_TRUNK)] {
+        uplevel #0 [list source $script]
+    }
+}
+
+proc has_trunk {} {
+    return [expr {$::env(CLOCK_TRUNK) ne ""}]
+}
+
 proc write_stage {name} {
     write_db $::out_dir/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# buffer_ports passes over the ports that case analysis holds, so each gets
+# its buffer here. A port without loads, or with a lone buffer as its load,
+# is left alone. insert_buffer adds a number to the buffer's name.
+proc buffer_case_ports {} {
+    set block [ord::get_db_block]
+    foreach port $::env(CASE_PORTS) {
+        set net [[$block findBTerm $port] getNet]
+        set loads [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+        if {[llength $loads] == 0 ||
+                ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+            continue
+        }
+        insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) \
+            -buffer_name ${port}_buffer -net_name ${port}_buffered
+    }
+}
+
+# Scan ports get their chains after buffer_ports has run, so a chain's end
+# flop meets its port directly. insert_buffer stops on a net that ends at a
+# port, so each buffer is wired by hand beside its flop. Names go without
+# brackets, because a bracket inside a flat name is written unescaped for a
+# net in the SPEF and breaks its reading.
+proc buffer_scan_ports {pattern} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net  [$bterm getNet]
+        if {![regexp $pattern $name] || $net eq "NULL"} {
+            continue
+        }
+        set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+        if {$output} {
+            set pin [$net getFirstOutput]
+        } elseif {[llength [$net getITerms]] == 1} {
+            set pin [lindex [$net getITerms] 0]
+        } else {
+            continue
+        }
+        if {$pin eq "NULL" || [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            continue
+        }
+
+        set base [string map {[ _ ] {}} $name]
+        set buffer [odb::dbInst_create $block $master ${base}_buffer]
+        $buffer setLocation {*}[[$pin getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set buffered [odb::dbNet_create $block ${base}_buffered]
+        if {$output} {
+            $bterm disconnect
+            $bterm connect $buffered
+        } else {
+            $pin disconnect
+            $pin connect $buffered
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+    }
 }

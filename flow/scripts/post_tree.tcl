@@ -1,6 +1,6 @@
 # ============================================================================
 # post_tree.tcl
-# Constraints, hold repair and reports once the tree exists
+# Constraints, repair, routing and reports after the tree
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -15,8 +15,18 @@ proc read_tree_constraints {} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Setup and hold repair
 # ----------------------------------------------------------------------------
+
+# With REPAIR_MISSES_FIRST the failing endpoints are repaired first without
+# the margin, so that the margin's many near misses do not use up the
+# passes that the worst paths need.
+proc repair_tree_setup {} {
+    if {$::env(REPAIR_MISSES_FIRST)} {
+        repair_timing -setup -setup_margin 0
+    }
+    repair_timing -setup -setup_margin $::env(POST_TREE_SETUP_MARGIN)
+}
 
 # Inputs with a zero hold budget need about 40 ps each at FF. The delay
 # buffer does that in one cell where BUFx2 takes four, so it is freed for
@@ -63,6 +73,45 @@ proc report_clock_tree {stage {clock clk}} {
         puts $file $line
     }
     close $file
+}
+
+# Every clock of the SDC, clk under the stage's own name, then the trunk's
+# tap groups where the level has one.
+proc report_clock_trees {stage} {
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        report_clock_tree [expr {$clock eq "clk" ? $stage : "${stage}_$clock"}] $clock
+    }
+    if {[has_trunk]} {
+        report_trunk $stage
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing and extraction
+# ----------------------------------------------------------------------------
+
+# Routes what the global route holds and returns the marker count.
+proc route_details {drc_report} {
+    set_thread_count $::env(ROUTE_THREADS)
+    set_routing_layers \
+        -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    detailed_route \
+        -output_drc $drc_report \
+        -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -verbose 1
+    set_thread_count $::env(THREADS)
+    return [drt::detailed_route_num_drvs]
+}
+
+# Extraction drops the router's patches, so it follows the saved database.
+# The kit's rules hold one model.
+proc time_extracted {stage} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::out_dir/$stage.spef
+    read_spef $::out_dir/$stage.spef
+    read_tree_constraints
 }
 
 # ----------------------------------------------------------------------------

@@ -269,6 +269,12 @@ if {[llength [$tie_net getITerms]] != 1} {
 }
 remove_dead_driver $tie_net
 
+# Scan port buffers
+if {$::env(SCAN_PORT_BUFFERS)} {
+    buffer_scan_ports {^scan_(in|out)}
+    global_connect
+}
+
 check_supply_pins
 check_constraints
 
