@@ -162,3 +162,56 @@ utilization-bad:
 	fi
 	grep '^FAIL' $(CHECKS_DIR)/utilization_bad.log
 	grep -q '^FAIL utilization' $(CHECKS_DIR)/utilization_bad.log
+
+# ----------------------------------------------------------------------------
+# Static drop table of the tile instances and the top
+# ----------------------------------------------------------------------------
+.PHONY: ir-table ir-table-bad
+
+# 3% of the supply at 1.25 times the drain-burst power (specification).
+# The table names the run of the sign-off results, so IR_TABLE_RUN must be
+# given, e.g. make ir-table IR_TABLE_RUN=full-01.
+IR_TABLE       ?= doc/tables/ir_drop.rst
+IR_TABLE_RUN   ?=
+IR_TABLE_DEF   ?= $(TOP)/6_final.def
+IR_TABLE_ENV    = TILE_SIGNOFF=$(TILE_SIGNOFF) TOP_DEF=$(IR_TABLE_DEF) IR_RUN="$(IR_TABLE_RUN)" \
+                  IR_LIMIT=3.0 IR_POWER_SCALE=1.25
+IR_TABLE_BAD    = $(CHECKS_DIR)/ir_table_bad
+
+ir-table: flow/checks/ir_table.py
+	env $(IR_TABLE_ENV) TOP_SIGNOFF=$(TOP_SIGNOFF) IR_TABLE=$(IR_TABLE) python3 flow/checks/ir_table.py
+
+# Two broken copies of the top's results: a voltage that does not parse on
+# line 1000 of VDD, and every VDD node of u_tile6 20 mV low.
+ir-table-bad: flow/checks/ir_table.py
+	@rm -rf $(IR_TABLE_BAD)
+	@for case in unparsed sag; do \
+	    mkdir -p $(IR_TABLE_BAD)/$$case/ir; \
+	    ln -s $(abspath $(TOP_SIGNOFF))/report.json $(IR_TABLE_BAD)/$$case/report.json; \
+	    ln -s $(abspath $(TOP_SIGNOFF))/ir/VDD.log $(abspath $(TOP_SIGNOFF))/ir/VSS.voltage.csv \
+	        $(IR_TABLE_BAD)/$$case/ir/; \
+	done
+	sed '1000s/,[^,]*$$/,lost/' $(TOP_SIGNOFF)/ir/VDD.voltage.csv > $(IR_TABLE_BAD)/unparsed/ir/VDD.voltage.csv
+	awk -F, -v OFS=, '$$1 == "u_tile6" { $$6 = sprintf("%.6f", $$6 - 0.020) } 1' \
+	    $(TOP_SIGNOFF)/ir/VDD.voltage.csv > $(IR_TABLE_BAD)/sag/ir/VDD.voltage.csv
+	@for case in unparsed sag; do \
+	    if env $(IR_TABLE_ENV) IR_RUN=$$case TOP_SIGNOFF=$(IR_TABLE_BAD)/$$case \
+	            IR_TABLE=$(IR_TABLE_BAD)/$$case/ir_drop.rst python3 flow/checks/ir_table.py \
+	            > $(IR_TABLE_BAD)/$$case.log 2>&1; then \
+	        echo "ir_table passed the $$case case, which must fail"; exit 1; \
+	    fi; \
+	done
+	grep -h '^FAIL' $(IR_TABLE_BAD)/unparsed.log $(IR_TABLE_BAD)/sag.log
+	grep -q '^FAIL ir_table: .*VDD.voltage.csv line 1000: ' $(IR_TABLE_BAD)/unparsed.log
+	grep -q '^FAIL ir_table u_tile6 VDD' $(IR_TABLE_BAD)/sag.log
+
+# ----------------------------------------------------------------------------
+# Bump map table
+# ----------------------------------------------------------------------------
+.PHONY: bump-table
+
+BUMP_TABLE ?= doc/tables/bump_map.rst
+
+bump-table: $(TOP_BUMP_MAP) signoff/galatea_cds.toml flow/checks/bump_table.py
+	env BUMP_MAP=$(TOP_BUMP_MAP) SIGNOFF_CONFIG=signoff/galatea_cds.toml BUMP_TABLE=$(BUMP_TABLE) \
+	    python3 flow/checks/bump_table.py

@@ -1,0 +1,314 @@
+..
+   ============================================================================
+   integration.rst
+   Placement, clocks, resets, budgets and views for integration
+   ============================================================================
+
+==============================
+Galatea-CDS integration notes
+==============================
+
+1 Block
+=======
+
+Galatea-CDS is one hard block with its own power grid on M8 and M9. Its
+signals use M1 to M7, and M8 and M9 carry power only. Eight tiles
+(``cds_tile``) sit in two rows of four on either side of an east-west spine.
+The north row is the south row mirrored about the x axis, so one abstract
+serves all eight. The sides given below are those of the block placed
+unrotated (R0), with its southwest corner toward the sensor's clock generator.
+
+The outline of run full-01 is given in the following table. It follows from
+the tile's cell area (specification, section 7), so it moves with each build,
+and every figure below that depends on it names its run.
+
+==================  ==============================================
+Item                Run full-01
+==================  ==============================================
+die                 458.73 x 172.26 um (79,021 um2)
+tile                103.68 x 42.12 um
+unload strips       4.0 um, south and north of the tile rows
+spine               80.02 um, between the tile rows
+channels            9.936 um west, 8.064 um between tiles, 9.882 um east
+==================  ==============================================
+
+The tile instances are placed as the following table gives (DEF origin and
+orientation of run full-01, in um).
+
+=========  ========  =======  ===========
+Instance   x         y        Orientation
+=========  ========  =======  ===========
+u_tile0    9.936     4.000    N
+u_tile1    121.680   4.000    N
+u_tile2    233.424   4.000    N
+u_tile3    345.168   4.000    N
+u_tile4    9.936     126.140  FS
+u_tile5    121.680   126.140  FS
+u_tile6    233.424   126.140  FS
+u_tile7    345.168   126.140  FS
+=========  ========  =======  ===========
+
+2 Interfaces and pin sides
+==========================
+
+The latch array meets the block on its south and north edges, not on the west.
+Each unload pin lies on the die edge at the x and on the layer of the tile pin
+that it feeds, so the array's wires continue straight across the strip. The
+bank write ports, the AHB-Lite slave, ``hclk`` and ``hresetn`` use the east
+edge of the spine. ``clk``, ``rst_n`` and the test ports enter on the west
+edge. Every pin shape reaches 0.2 um into the die.
+
+The pins of run full-01 are given in the following table. Coordinates are in
+um from the die's lower left corner, and tiles ``T`` and ``T + 4`` share a
+column.
+
+==============================  ========  ============  =======  ===================
+Pins                            Count     Edge          Layers   Span
+==============================  ========  ============  =======  ===================
+``unload0_*``, ``unload4_*``    578 each  south, north  M3, M5   x 11.025 to 112.524
+``unload1_*``, ``unload5_*``    578 each  south, north  M3, M5   x 122.769 to 224.268
+``unload2_*``, ``unload6_*``    578 each  south, north  M3, M5   x 234.513 to 336.012
+``unload3_*``, ``unload7_*``    578 each  south, north  M3, M5   x 346.257 to 447.756
+``bank0_*``                     308       east          M4, M6   y 49.936 to 66.828
+``bank1_*``                     308       east          M4, M6   y 66.832 to 83.724
+``bank2_*``                     308       east          M4, M6   y 83.728 to 100.620
+``bank3_*``                     308       east          M4, M6   y 100.624 to 117.516
+``ahb_*``                       86        east          M4, M6   y 117.520 to 122.220
+``hclk``                        1         east          M6       y 122.256
+``hresetn``                     1         east          M4       y 122.316
+``clk``                         1         west          M6       y 5.008
+``rst_n``                       1         west          M4       y 6.012
+``scan_en``                     1         west          M4       y 82.524
+``scan_in[36:0]``               37        west          M4       y 82.620 to 86.076
+``scan_out[36:0]``              37        west          M4       y 86.172 to 89.628
+``test_mode``                   1         west          M4       y 89.724
+==============================  ========  ============  =======  ===================
+
+The unload pins alternate between M3 and M5 at a mean step of 0.176 um, and
+the east pins take every second track of M4 and M6. The unload counts include
+``unloadT_valid`` and ``unloadT_ready``. The supply pins are described in
+section 6.
+
+3 Clocks
+========
+
+3.1 Main clock
+--------------
+
+``clk`` enters on the west edge, 5 um above the south edge, because the
+sensor's clock generator sits at the die corner. A trunk with double width and
+double spacing runs north in the west channel to the spine and east along it,
+with one tap for each tile column and one for the spine logic (specification,
+section 6.1). The period is 941 ps in functional mode and 10 ns in shift mode.
+
+The latch array and the frame-buffer banks must clock their port registers at
+the block's mean register insertion, at each corner, within 30 ps (interface
+specification, section 7). The port budgets of section 5 count from that
+arrival. The arrivals of run full-01 (sign-off clock figures, from the ``clk``
+and ``hclk`` pins) are given in the following table.
+
+======  ========================  ==============================  =================
+Corner  ``clk`` mean insertion    Latest ``clk`` port register    ``hclk`` mean
+======  ========================  ==============================  =================
+SS      443.7 ps                  487.1 ps (43.3 ps after mean)   186.8 ps
+TT      344.3 ps                  378.6 ps (34.3 ps after mean)   137.6 ps
+FF      287.5 ps                  317.1 ps (29.6 ps after mean)   109.8 ps
+======  ========================  ==============================  =================
+
+The latest port register is a bit of bank 3's head (``u_bank3``), at the east
+end of the trunk. A neighbour clocked near the ``clk`` pin edge instead of
+this arrival sees bank writes fail setup and unload captures fail hold.
+
+3.2 Fabric clock
+----------------
+
+``hclk`` enters on the east edge of the spine beside ``hresetn`` and stays
+local to the spine's east end, where the AHB-Lite slave and the ``hclk`` side
+of the configuration crossing sit. It is asynchronous to ``clk``, runs at 4 ns
+in functional mode and at 10 ns in shift mode. The AHB budgets count from the
+mean ``hclk`` arrival of the table above. The interface specification sets no
+alignment tolerance for ``hclk``.
+
+4 Resets
+========
+
+Both resets are active low. Their minimum lengths are derived in the
+specification, section 5.3, and their effect at the ports is given in the
+interface specification, section 6.3. The resets are summarized in the
+following table.
+
+===========  ======================================  ===============  ===================================
+Reset        Kind                                    Minimum length   At the ports
+===========  ======================================  ===============  ===================================
+``rst_n``    asserted asynchronously, released       3 ``clk``        ``unloadT_ready`` low from the 5th
+             through a two-flop synchronizer on      periods          or 6th rising edge, ``bankB_valid``
+             ``clk``                                                  low from the first edge at which
+                                                                      the bank ports are in reset
+``hresetn``  synchronous on ``hclk``, released by    3 ``hclk``       the first AHB transfer after the
+             the fabric on an ``hclk`` edge          periods          release is accepted
+===========  ======================================  ===============  ===================================
+
+The two resets may be asserted and released in any order. While ``rst_n`` is
+low the AHB slave goes on working. In ``test_mode`` the synchronizer is
+bypassed and the pin drives the reset tree, so in shift mode ``rst_n`` is timed
+as a synchronous input from the tester.
+
+5 Port budgets
+==============
+
+A port budget is the delay allowed outside the block, counted from the mean
+clock arrival at the port registers, with a minimum of 0. The SDCs of both
+modes (``constraints/galatea_cds.func.sdc`` and ``.shift.sdc``) set the
+budgets of the following table.
+
+=====================================  ======  ==========  ========  ===============
+Ports                                  Clock   Mode        Max ps    Load
+=====================================  ======  ==========  ========  ===============
+``unloadT_data``, ``unloadT_valid``    clk     both        380       --
+``unloadT_ready``                      clk     both        380       3 fF
+``bankB_data``, ``_addr``, ``_valid``  clk     both        470       3 fF
+``bankB_ready``                        clk     both        470       --
+``ahb_*`` inputs, ``hresetn``          hclk    both        2000      --
+``ahb_*`` outputs                      hclk    both        2000      5 fF
+``rst_n``                              clk     func        941       --
+``rst_n``                              clk     shift       2000      --
+``scan_in``, ``scan_out`` bits 0-35    clk     shift       2000      3 fF on outputs
+``scan_in``, ``scan_out`` bit 36       hclk    shift       2000      3 fF on outputs
+``scan_in``, ``scan_out``              --      func        10000     3 fF on outputs
+``scan_en``, ``test_mode``             --      both        constant  --
+=====================================  ======  ==========  ========  ===============
+
+In functional mode ``rst_n`` is bounded by a ``set_max_delay`` of one ``clk``
+period into its synchronizer with ``-ignore_clock_latency`` and has no hold
+check, because the pin carries no clocked data. The scan ports are bounded by
+the shift period in functional mode and keep their hold checks, because
+``scan_en`` is 0 and no scan input takes data. ``scan_en`` and ``test_mode``
+are held by ``set_case_analysis``, at 0 in functional mode and at 1 in shift
+mode.
+
+Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_L`` in the
+SDCs. The setup uncertainty is 28 ps and the hold uncertainty 8 ps, with
+derates of 5% early and late on cells and nets. The time that each budget
+leaves inside the block is given in the specification, section 9.1.
+
+6 Power
+=======
+
+6.1 Supply and drain-burst power
+--------------------------------
+
+The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are the
+M9 straps of its grid, 1.6 um wide, running the full die height, 42 of
+``VDD`` and 43 of ``VSS`` with one strap of each net every 10.8 um. The DEF
+also carries small pin shapes where the M1 and M2 rails and the M8 straps meet
+the west and east die edges. The bumps land on the M9 straps, and no signal of
+the block uses M8 or M9.
+
+The drain-burst power of the bench's workload (``+test=workload``) at the TT
+corner is given in the following table for run full-01.
+
+==========================  ==========  ==============
+Part                        Power       At 1.25 times
+==========================  ==========  ==============
+whole block                 72.94 mW    91.18 mW
+eight tiles, 6.41 mW each   51.28 mW    64.10 mW
+the top's own cells         21.66 mW    27.07 mW
+==========================  ==========  ==============
+
+At the 0.7 V of the TT corner the block draws 104 mA in the drain burst. The
+grid, the bump map and the static drop of every tile instance are given in
+the power grid and bump notes. In run full-01 every tile instance and the top's
+own cells stay within 3% of the supply at 1.25 times this power (worst
+u_tile7 at 1.28% and the top's cells at 2.24%, both on ``VSS``). The top's own
+share of that budget (1.4% at the drain-burst power) is missed, as section 9
+gives.
+
+7 Scan
+======
+
+Full scan uses chains by clock domain, stitched by placement. Bit ``4t + c``
+of ``scan_in`` and ``scan_out`` is chain ``c`` of tile ``t``, bits 35 to 32
+are the top's chains on ``clk`` and bit 36 is its chain on ``hclk``. The chains
+of run full-01 are given in the following table.
+
+=============  =====  ======  ======================  =========
+Chains         Clock  Count   Flops in each           Inverting
+=============  =====  ======  ======================  =========
+0 to 31        clk    32      620                     no
+32 to 34       clk    3       1,296                   no
+35             clk    1       1,297                   yes
+36             hclk   1       294                     no
+=============  =====  ======  ======================  =========
+
+Chain 35 shifts its data out inverted. In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 10 ns from the tester. Every clock
+gate then passes the clock through its test input and the reset synchronizer
+is bypassed. In functional mode both pins must be held at 0.
+
+A shift simulation through every chain of both levels on the final databases
+(``tests/scan_shift.sh``, run full-01) passed 37 chains in 3,018 shift cycles
+with no mismatch. No test patterns are delivered.
+
+8 Hand-off views
+================
+
+``make handoff`` collects the views in ``build/handoff``, one folder for each
+level. The views of run full-01 are given in the following table.
+
+========  ======================================  ======================================  ===========
+View      Tile (``cds_tile/``)                    Top (``galatea_cds/``)                  Corners
+========  ======================================  ======================================  ===========
+GDS       ``cds_tile.gds``                        ``galatea_cds.gds``, with the tiles     --
+                                                  and the kit cells
+LEF       ``cds_tile.lef``                        not in run full-01                      --
+Liberty   ``cds_tile_SS.lib``, ``_TT``, ``_FF``   not in run full-01                      SS, TT, FF
+netlist   ``cds_tile.v``                          ``galatea_cds.v``, the tiles as         --
+                                                  instances of ``cds_tile``
+SPEF      ``cds_tile_SS.spef``, ``_TT``, ``_FF``  ``6_final_SS.spef``, ``_TT``, ``_FF``   SS, TT, FF
+SDC       ``cds_tile.func.sdc``, ``.shift.sdc``   ``galatea_cds.func.sdc``,               func, shift
+                                                  ``.shift.sdc``
+========  ======================================  ======================================  ===========
+
+The Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at
+0.77 V and 0 C. The kit's extraction rules hold one RC model, so the three SPEF
+files of a level come from one extraction and differ only in their names and
+dates. The netlists leave out the physical-only cells (taps and fillers).
+
+The SDCs take the mean register arrival from ``at_mean_arrival``, which they
+read from the sign-off's ``sdc.tcl``, so they run only where that file is
+installed. Stand-alone SDCs with the arrivals written out, and the top's LEF
+and Liberty, were not in the hand-off of run full-01. The tile's views are
+described in the tile abstract notes.
+
+9 Open and unchecked items
+==========================
+
+Each item below was open or left unchecked at run full-01. The first four
+stand in ``signoff/pending``.
+
+=======================================  ===========================================================
+Item                                     Figure and reason
+=======================================  ===========================================================
+static drop of the top's own cells       1.79% on ``VSS`` at a spine clock buffer and 1.59% on
+                                         ``VDD`` at the east-edge port buffers, against the top's
+                                         share of 1.4%. The requirement of 3% at 1.25 times the
+                                         power is met at every instance and cell.
+clock slew at TT                         60.10 ps against 60 ps at one ``hclk`` register, whose leaf
+                                         net spans 92 um. The ``hclk`` tree needs a smaller cluster
+                                         diameter.
+data slew at SS                          0.3255 ns against 0.32 ns at the inverter that drives
+                                         ``cfg_offset[59]`` across the spine
+flat timing across the levels            setup -2.8 ps at SS from tile 2's ``out_valid`` into bank
+                                         2's head, 6.5 ps worse than the top's sign-off on the
+                                         tile's Liberty view
+DRC coverage                             the sign-off's deck ran on 166 of the die's 828 windows, as
+                                         the command draws them
+antenna                                  not checked, because the kit has no antenna rules
+current density                          not judged. The sign-off writes the current of every grid
+                                         segment but sets no limit.
+corner spread of the parasitics          not covered, because the three SPEF files of a level come
+                                         from one extraction
+top LEF, Liberty and stand-alone SDCs    not in the hand-off of run full-01
+output stage                             one 288-bit word with ``LANES`` = 24 where the requirements
+                                         name a two-entry stage (specification, section 3.1)
+=======================================  ===========================================================

@@ -1,0 +1,214 @@
+..
+   ============================================================================
+   power.rst
+   Power grid of both levels, bump map and static drop
+   ============================================================================
+
+================================
+Galatea-CDS power grid and bumps
+================================
+
+1 Grid
+======
+
+Each level builds its own grid with OpenROAD's ``pdngen``. The tile's grid
+(``flow/cds_tile/pdn.tcl``) runs from the M1 and M2 rails to M7 straps, and
+those M7 straps are the tile's supply pins. The top's grid
+(``flow/galatea_cds/pdn.tcl``, sizes in ``flow/galatea_cds/top.mk``) adds
+rails and M7 straps outside the tiles and a mesh of M8 and M9 over the whole
+die, which joins the tiles' M7 pins. Every pitch below is that of one net. In
+the tile a VSS strap lies beside each VDD strap at the given spacing, and at
+the top the two nets alternate at half the pitch.
+
+1.1 Tile
+--------
+
+The tile's grid is given in the following table, with the sizes that its
+floorplan reports (``reports/2_floorplan_pdn.txt``, run full-01). Sizes are in
+um.
+
+=========  ==========  ======  ========  =========  ===============================================
+Layer      Direction   Width   Spacing   Pitch      Reason
+=========  ==========  ======  ========  =========  ===============================================
+M1, M2     horizontal  0.018   --        0.54       rails on every cell row
+M5         vertical    0.12    0.072     2.688      narrowest wide width of M5, because the unload
+                                                    bus and the rotation wiring need the layer. The
+                                                    pitch is 2.7 um fitted to the core width, since
+                                                    most of the drop lies along the M2 rails.
+M6         horizontal  0.16    0.096     5.12       narrowest wide width of M6, for the same wiring.
+                                                    The pitch is 5.4 um fitted to the core height.
+M7         vertical    0.544   0.128     5.376      widest width, because M7 carries only power in
+                                                    the tile. These 19 straps of each net are the
+                                                    tile's supply pins.
+=========  ==========  ======  ========  =========  ===============================================
+
+The spacing is the gap between a VDD strap and the VSS strap beside it. The
+static estimate recorded in the tile's grid script (SS, half of all nets
+toggling) gave 0.5% of drop on VDD with these pitches, against 1.2% with M5
+straps every 5.4 um and M7 straps every 10.8 um. The sign-off of run full-01 gave 0.18% on VSS and 0.16% on VDD
+on the bench's workload, against the tile's share of 1.0%.
+
+1.2 Top
+-------
+
+The top's grid is given in the following table, with the make variable behind
+each size. Sizes are in um, and the offsets are the centre lines of the first
+strap of each net in the floorplan database of run full-01.
+
+======  ==========  ======  =======  =====  ============  ====================  ===================================
+Layer   Direction   Width   Spacing  Pitch  First VSS,    Setting               Reason
+                                            VDD
+======  ==========  ======  =======  =====  ============  ====================  ===================================
+M1, M2  horizontal  0.018   --       0.54   --            ``pdn.tcl``           rails on the top's rows
+M7      vertical    0.544   4.856    10.8   x 1.0, 6.4    ``TOP_M7_WIDTH``,     the tile's M7 width. The straps
+                                                          ``TOP_M7_PITCH``      stop at the tiles' halos, because
+                                                                                the tiles' own M7 straps are their
+                                                                                pins.
+M8      horizontal  1.6     3.8      10.8   y 2.27, 7.67  ``TOP_MESH_WIDTH``,   the deck limits M8 and M9 to 2 um
+                                                          ``TOP_MESH_PITCH``    of width. At this pitch a 16 um
+                                                                                bump footprint holds the whole
+                                                                                width of at least one M9 strap of
+                                                                                each net (16 - 1.6 = 14.4 um).
+M9      vertical    1.6     3.8      10.8   x 2.0, 7.4    ``TOP_MESH_WIDTH``,   as M8. The 43 VSS and 42 VDD
+                                                          ``TOP_MESH_PITCH``    straps run the full die height and
+                                                                                are the block's supply pins.
+======  ==========  ======  =======  =====  ============  ====================  ===================================
+
+The M7 straps of the top cover the spine (y 47.2 to 125.0 um) and the unload
+strips up to the tiles' halos. Six of them run the full die height in the
+channels, at x 1.0 (VSS) and 6.4 (VDD) in the west channel, 119.8 (VSS),
+227.8 (VSS) and 341.2 (VDD) between the tiles, and 454.6 (VSS) in the east
+channel. The M8 mesh crosses every tile and meets each of the tile's M7 pins
+of its net through a via array.
+
+The flow states no reason for the pitch of the top's M7 straps, which equals
+the mesh pitch. The top's rails therefore meet a strap of each net every
+10.8 um, where the tile's rails meet one every 2.688 um. The top's worst drops
+lie in the spine and at the east-edge port buffers (section 3).
+
+1.3 Cuts
+--------
+
+The connections between the layers are given in the following table. The
+deck's rules set the cut pitches that differ from ``pdngen``'s default.
+
+=====================================  =====  =========  ==========================================
+Connection                             Level  Cut pitch  Reason
+=====================================  =====  =========  ==========================================
+M1 to M2, M2 to M5, M5 to M6           tile   default    --
+M6 to M7                               tile   0.08 um    V6 cuts need 45 nm of space, where the
+                                                         default array leaves 34 nm
+M1 to M2                               top    default    --
+M2 to M7, M7 to M8                     top    0.08 um    V6 and V7 cuts as above
+M8 to the tiles' M7 pins               top    0.08 um    V7 cuts as above
+M8 to M9                               top    0.114 um   V8 arrays at the default pitch fail the
+                                                         check of the GDS wires
+=====================================  =====  =========  ==========================================
+
+2 Bumps
+=======
+
+2.1 Array
+---------
+
+The bump array has a 50 um pitch over the whole die, with VDD and VSS in a
+checkerboard and VDD at A1. Rows are lettered from the south and columns
+numbered from the west. Each bump lands on a 16 um footprint over the M9
+straps. No pad is drawn, because M8 and M9 allow at most 2 um of width, so the
+bump's connection is the M9 straps under its footprint.
+
+The array is as large as fits with every footprint on the die. For the die of
+run full-01::
+
+    columns = floor((458.73 - 16) / 50) + 1 = 9
+    rows    = floor((172.26 - 16) / 50) + 1 = 4
+    x_A1    = 458.73 - 16 / 2 - 8 * 50    = 50.73 um
+    y_A1    = (172.26 - 3 * 50) / 2       = 11.13 um
+
+The rows are centred. The footprints of the last column reach the east edge,
+where the bank ports and the 1,320 east-edge port buffers draw the densest
+current. Centred columns would leave those buffers 29 um from the last
+column.
+
+2.2 Generator
+-------------
+
+``make top-bumps`` runs ``flow/galatea_cds/bumps.py`` in OpenROAD's Python on
+the top's floorplan database (``2_floorplan.odb``, after the grid). The
+script takes the highest layer that carries straps of both nets (M9), lays out
+the array and writes two outputs, both committed:
+
+* ``flow/galatea_cds/bump_map.csv``, one row a bump with its net, its
+  footprint centre, its footprint and its number of source points;
+* the ``[power]`` table of ``signoff/galatea_cds.toml``, from its ruled title
+  ``Static drop sources`` to the end of the file, which it writes again as a
+  whole.
+
+Under each bump the script takes every strap of the bump's net whose whole
+width lies inside the footprint, and four points on it, 4 um apart (6 and 2 um
+either side of the bump's centre). These points are the sign-off's sources.
+The static drop analysis feeds each net at those points alone, each a square
+of the strap's width on M9. A bump that covers no strap of its net stops the
+script.
+
+2.3 Map
+-------
+
+The table below is written by ``flow/checks/bump_table.py``
+(``make bump-table``) from the bump map and the ``[power]`` table. The script
+stops when the number of points that the map gives a bump differs from the
+sources under its footprint, so the table also shows that both outputs of the
+generator come from one run. A bump with two straps of its net under its
+footprint has 8 points.
+
+.. include:: tables/bump_map.rst
+
+3 Static drop
+=============
+
+3.1 Budget
+----------
+
+The static drop may reach 3% of the supply on each net at 1.25 times the
+drain-burst power. Static drop is linear in the current, so every drop at
+1.25 times the power is 1.25 times the drop at that power, and 3% at 1.25 times
+equals 2.4% at the drain-burst power itself. The analysis runs at that power,
+and the drops at 1.25 times are computed from it. The specification (section
+8.3) splits the 2.4% into 1.0% inside the tile and 1.4% at the top.
+
+3.2 Method
+----------
+
+Both levels are analysed by the sign-off's ``ir`` check at the TT corner on the
+power of the bench's workload. The tile is fed at its M7 pins with an ideal
+supply. The top is fed at the bump points of section 2.2 and carries each tile
+instance at the tile's own power. A tile instance's drop is the top's drop at
+the instance, which the sign-off's results give at one node of each instance,
+plus the tile's own worst drop on the same net. The sum adds two worst cases
+that lie at different places.
+
+The worst point of a tile row is the tile's worst cell, placed into the die
+by the instance's origin and orientation. It is the tile's clock root buffer
+(``clkbuf_0_clk_regs``) on both nets in run full-01.
+
+3.3 Results
+-----------
+
+The table below is written by ``flow/checks/ir_table.py``
+(``make ir-table IR_TABLE_RUN=full-01``, with ``TOP_SIGNOFF``,
+``TILE_SIGNOFF`` and ``IR_TABLE_DEF`` naming the run's sign-off folders and
+the top's DEF). Top mV is the top's drop at the instance, Tile mV the tile's
+own worst drop, and the percentages are of the supply.
+
+.. include:: tables/ir_drop.rst
+
+Every tile instance and the top's own cells stay within 3% at 1.25 times the
+power. The top's own cells exceed the top's share of 1.4% at the drain-burst
+power, with 1.79% on VSS at a clock buffer in the spine and 1.59% on VDD at an
+output buffer on the east edge. That miss stands in ``signoff/pending``.
+
+The script stops when an input is missing or a line of the results cannot be
+read, and ends in failure when a row exceeds the limit.
+``make ir-table-bad`` runs it on two broken copies of the top's results, one
+with a voltage that does not parse and one with every VDD node of ``u_tile6``
+20 mV low, and requires both to fail.

@@ -1,0 +1,156 @@
+..
+   ============================================================================
+   tile_abstract.rst
+   LEF and Liberty views of the hardened tile
+   ============================================================================
+
+===================================
+cds_tile abstract and timing views
+===================================
+
+1 Views
+=======
+
+The top builds on the tile through two views, its abstract (``cds_tile.lef``)
+and a timing model at each corner (``cds_tile_SS.lib``, ``cds_tile_TT.lib``,
+``cds_tile_FF.lib``). ``make tile-views`` writes them from the tile's final
+database with ``flow/scripts/views.tcl``, the abstract in a session of its own
+and each model in a session that holds its corner alone. The netlist, the
+functional SDC and the SPEF of each corner are copied beside them. The figures
+below are those of the views of run full-01.
+
+The top's sign-off of run full-01 compared the views with the layout and with
+each other. It found no difference between the LEF and the one that the layout
+was made with, and no difference in pins or directions between the LEF, the
+three Liberty files and the RTL.
+
+2 Abstract
+==========
+
+2.1 Contents
+------------
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. Its
+contents are given in the following table.
+
+=================  ================================================================
+Item               Value
+=================  ================================================================
+class              ``BLOCK``, ``FOREIGN cds_tile 0 0``
+size               the tile outline of run full-01 (integration notes, section 1)
+signal pins        951, of which 634 inputs and 317 outputs
+supply pins        ``VDD`` and ``VSS``, ``INOUT``, 19 M7 straps each
+obstructions       M1 to M7 and the implant layers LVTN and LVTP
+=================  ================================================================
+
+2.2 Pins
+--------
+
+Every signal pin sits on one of the two long edges, as the following table
+gives in the tile's own frame. Coordinates are in um.
+
+=============  ==============================================  =====  ============  ==================  ==========
+Edge           Pins                                            Count  Layers        Span                Mean step
+=============  ==============================================  =====  ============  ==================  ==========
+south          ``unload_data[575:0]``, ``unload_valid``,       578    M3 289,       x 1.089 to 102.588  0.176
+(unload)       ``unload_ready``                                       M5 289
+north          ``clk``, ``rst_n``, ``tile_index``, ``hold``,   373    M3 187,       x 1.125 to 102.537  0.273
+(spine)        ``frame_start``, ``cfg_*``, ``out_*``,                 M5 186
+               ``miss``, ``idle``, ``scan_*``, ``test_mode``
+=============  ==============================================  =====  ============  ==================  ==========
+
+Each signal pin is a rectangle on the edge, 0.2 um deep and as wide as its
+layer's wire (0.018 um on M3, 0.024 um on M5). ``clk`` is on M3 at x 49.113.
+In the north row, placed mirrored (DEF orientation FS), the south edge faces
+the die's north edge, so the unload pins face the latch array in both rows.
+
+The supply pins are given in the following table.
+
+=======  =====  ======  ==============  =====================  ============
+Pin      Layer  Straps  Width           First strap (x)        Pitch
+=======  =====  ======  ==============  =====================  ============
+``VSS``  M7     19      0.544 um        1.504 to 2.048 um      5.376 um
+``VDD``  M7     19      0.544 um        2.176 to 2.720 um      5.376 um
+=======  =====  ======  ==============  =====================  ============
+
+Every strap runs from y 0.531 to 41.589 um. The top's M8 straps cross them and
+connect through via arrays (power grid and bump notes, section 1.3).
+
+2.3 Obstructions
+----------------
+
+Each obstructed layer carries one rectangle over the core width (x 0.432 to
+103.248 um) and the whole height. M7 is obstructed with the rest, so the top
+routes no signal over a tile and reaches the supply pins from M8 alone. M8 and
+M9 are free for the top's mesh.
+
+3 Timing models
+===============
+
+3.1 Conditions
+--------------
+
+Each model is written by OpenSTA's ``write_timing_model`` with the tile's
+functional SDC (``constraints/cds_tile.func.sdc``), the built clock tree and
+the corner's SPEF. The following conditions hold in every model.
+
+* Each input except ``clk`` is driven by ``BUFx2_ASAP7_75t_L``, so its setup
+  and hold are single values at that driver's transition.
+* ``clk`` has an ideal drive, because the top drives the pin from its own
+  tree and the SDC's driving cell must stay out of every arc. The view step
+  stops when restoring that cell does not delay the clock.
+* Each output arc is a table over 7 loads from 1.44 to 92.16 fF, a range that
+  covers the SDC's 3 fF load.
+* ``scan_en`` and ``test_mode`` are 0 by case analysis.
+* Every arc is related to the rising edge of ``clk`` at the tile pin. The
+  model holds the tile's own clock tree as its clock tree path, so the top
+  adds only its own insertion up to the pin.
+* The area is the tile's cell area, 2,438.7 um2, not its outline.
+
+The corners and the clock insertion of each model are given in the following
+table (run full-01). The minimum and maximum are the model's rise values from
+the ``clk`` pin to the registers, and the mean is the one that the view step
+reports.
+
+======  ===================  ===================  ===================  ============  ==============
+Corner  Conditions           Min, rise and fall   Max, rise and fall   Mean in the   Mean with the
+                                                                       model         BUFx2 driver
+======  ===================  ===================  ===================  ============  ==============
+SS      0.63 V, 100 C        158.7, 174.7 ps      191.1, 215.6 ps      176.9 ps      197.2 ps
+TT      0.70 V, 25 C         117.7, 123.9 ps      143.1, 152.7 ps      131.3 ps      144.8 ps
+FF      0.77 V, 0 C          94.3, 96.3 ps        115.8, 119.7 ps      105.3 ps      114.8 ps
+======  ===================  ===================  ===================  ============  ==============
+
+The port budgets of the tile's SDC constrain the tile's own sign-off and do not
+enter the arcs.
+
+3.2 What the views leave out
+----------------------------
+
+The views leave out the items of the following table.
+
+=============================  ==================================================================
+Item                           Consequence
+=============================  ==================================================================
+antenna data                   none in the LEF, and none needed with a kit that has no antenna
+                               rules
+``SYMMETRY`` and ``SITE``      not stated. OpenROAD places the north row mirrored without it, and
+                               a tool that limits a macro to its stated symmetry would need
+                               ``SYMMETRY X``.
+wires under the obstructions   each layer is blocked as a whole, so nothing of the top may pass
+                               over a tile below M8
+power                          no leakage or internal power in the models. The top's power
+                               analysis adds each tile instance at the tile's own run's power.
+supply pins in Liberty         ``VDD`` and ``VSS`` are plain inputs of zero capacitance, with no
+                               ``pg_pin`` groups
+design rules at the pins       no ``max_transition`` or ``max_capacitance``, so the top's
+                               electrical check sees no limit at a tile pin
+input transition               setup and hold are single values at the transition of the SDC's
+                               driver. A slower edge from the top is not modelled.
+internal paths                 register-to-register paths inside the tile are closed by the
+                               tile's own sign-off, and are seen across the levels only by the
+                               project's flat timing script. In run full-01 it found one path
+                               6.5 ps worse than the top's sign-off on these models.
+shift mode                     no model of shift mode. No arc reaches ``scan_en`` or
+                               ``test_mode``, and the tile's own sign-off times its shift mode.
+=============================  ==================================================================
