@@ -13,7 +13,8 @@ Galatea-CDS design review
 
 The plan was reviewed before design work by working concrete cases through it,
 and a second review of the revised plan added cases S1 to S5. Findings I1 and
-I2 came up while the design was built. Each finding is given in the following
+I2 came up while the design was built, and a review of the two-entry output
+stage added findings O1 to O7. Each finding is given in the following
 table with its failing case, its severity, the fix now in the specification or
 the reason for none, its status and the testbench run (``+test=NAME``) or flow
 run that covers it.
@@ -194,24 +195,121 @@ run that covers it.
        ``A+6``, within the bound. The deficits are lowered by one while all
        of them are nonzero, so the 3-bit counters never wrap.
      - fixed
-     - ``unload_gap`` (every other tile's ready low in ``A+6`` and ``A+7``
+     - ``unload_gap`` (every other tile's ready low in ``A+8`` and ``A+9``
        after a lone miss), ``random``, crossbar single-driver assertion
    * - I2
-     - The requirements name a two-entry output stage. With ``LANES`` = 24
-       every word is sent in the cycle it reaches the head, and the next word
-       arrives two active cycles later, so a second entry would never be
+     - The requirements name a two-entry output stage that holds 288-bit
+       words. The tile had one 288-bit head with ``LANES`` = 24, because
+       the whole tile stopped on ``hold`` at once, so every word was sent in
+       the cycle it reached the head and a second entry would never have been
        written.
      - low
-     - None. Stage O is one 288-bit head register with ``LANES`` = 24, and
-       with ``LANES`` = 12 a 144-bit assembly register beside the head holds
-       the first half of a word. The specification states the deviation
-       (section 3.1).
-     - deviation
-     - latency check of every run, tile assertion, ``tests/lanes12.sh``
+     - Stage O has two entries of 288 bits (specification, sections 3.1 to
+       3.3). The pipeline stops two cycles after the output stage, so a word
+       that stage S delivers while the head waits through a hold goes into
+       the second entry. Every hold of two or more cycles that begins at a
+       send slot writes it, in one row for a bank stall and in the ahead
+       tiles of one row for a catch-up step (see O3). The tile raises ``miss``
+       on its output stage's time, so the arbiter is unchanged, and after a
+       lone miss the ahead tiles' ready falls in ``A+8`` and ``A+9``. With
+       ``LANES`` = 12 the assembly register and a 144-bit upper register
+       form the second entry.
+     - resolved
+     - ``bank_stall``, ``unload_gap`` (ready low in ``A+8`` and ``A+9``),
+       ``random``, assertions of stage O, ``tests/lanes12.sh``
+   * - O1
+     - The plan did not say whether a step's set of ahead tiles is fixed.
+       With ``LANES`` = 24 and no stall, tile 0 misses in ``A`` and tile 4 in
+       ``A+1``. Tile 0's step starts with the seven others held, and at edge
+       ``A+5`` tile 4's miss is counted. If the set is taken again then,
+       tile 4 is held for one cycle only, its phase flips, and in ``A+9``
+       tiles 0 and 4 both send to bank 3.
+     - medium
+     - The set is taken at the edge that starts a step and kept for its two
+       cycles, a count that arrives during a step acts from the next one, and
+       the order of the updates at an edge is stated (specification,
+       section 4.5). The arbiter RTL already loads its catch-up set only when
+       no step runs or a step ends, so the fix is in the text alone.
+     - fixed
+     - ``unload_gap``, ``random``, crossbar single-driver assertion. A
+       directed case with misses of tiles 0 and 4 one cycle apart is not yet
+       in the testbench.
+   * - O2
+     - ``tests/lanes12.sh`` runs only the drain burst, so with ``LANES`` = 12
+       the upper register, its move to the head and the catch-up bound of
+       ``A+7`` are never simulated.
+     - medium
+     - Run ``bank_stall``, ``unload_gap`` and ``random`` in the 12-lane build
+       as well.
+     - open
+     - not yet in ``tests/lanes12.sh``
+   * - O3
+     - The rule for writing the second entry named the head's word, not its
+       slot. After a miss of tile 0 followed by a bank stall, the head holds
+       the empty slot and the second entry still takes word ``k``. With
+       ``LANES`` = 12 a catch-up step writes the ahead tiles of the lagging
+       tile's own row, not of the other row.
+     - low
+     - The second entry takes the slot that stage S delivers in the hold's
+       second cycle and loads its register only if the slot carries a word.
+       The row written by a catch-up step is given for each ``LANES``
+       (specification, section 3.3).
+     - fixed
+     - tile assertions of the slot moves and of a full entry never written,
+       ``bank_stall``, ``random``
+   * - O4
+     - The fixed latency had no window. A word of tile 1 accepted in ``A``
+       with the tile's pins low throughout and bank 3's ready low only in
+       ``A+3`` is written at the end of ``A+7`` instead of ``A+6``, because an
+       older word still waits in the bank port.
+     - low-medium
+     - The latency holds when the tile's ``hold`` samples at edges ``A-1``
+       to ``A+5`` (``A+6`` with ``LANES`` = 12) are all 0 and the bank's ready
+       is high in cycles ``A`` to ``A+6`` (``A+7``) (specification,
+       sections 3.2 and 4.6).
+     - fixed
+     - tile latency assertion over that window, latency check of every run
+   * - O5
+     - The plan said both entries work in normal operation, but the drain
+       burst never writes the second entry, and with ``LANES`` = 24, gaps only
+       on south tiles and no bank stall, only the north tiles' second entries
+       are written.
+     - low
+     - The second entry is written only under holds, and a frame drained
+       without stalls or misses leaves it idle (specification, section 3.1).
+     - fixed
+     - ``bank_stall`` and ``random`` (count of second-entry writes for each
+       tile, none may be 0)
+   * - O6
+     - The first acceptance cycle of a frame was ambiguous for the tiles
+       whose acceptance phase is 0, because the ready flop for cycle 0 loads
+       at the edge that samples ``frame_start``, before the frame state says
+       running.
+     - low
+     - Ready is 1 in cycle 0 for those tiles, and the flop takes the
+       ``frame_start`` pin and ``cfg_words`` and ``cfg_rows`` for that cycle
+       (specification, section 3.2).
+     - fixed
+     - ready only in acceptance cycles in every run. Ready in the first
+       cycle of a frame is not yet checked on its own.
+   * - O7
+     - The interface said the held pipeline cycles follow the block's
+       internal hold by two cycles. From a tile's ``hold`` pin high in cycle
+       ``m`` ready is 0 first in ``m+3``, and from ``global_hold`` in ``m+4``.
+     - low
+     - The interface names the reference: two cycles after a held cycle of
+       the output stage, three after the tile's pin (interface, section 3.1).
+     - fixed
+     - ready only in the pipeline's acceptance cycles, ``bank_stall``,
+       ``unload_gap``
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the
 crossbar path, the clock insertion, the IR split and the scan port count.
+
+The 12-lane build runs only the drain burst until ``tests/lanes12.sh`` is
+extended (O2), so the holds of finding I2 are simulated with ``LANES`` = 24
+alone.
 
 The covering runs of R12 and S1 need the routed design, and the full
 floorplan check of R11 needs the placed top. Neither is built yet, so these

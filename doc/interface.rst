@@ -83,7 +83,9 @@ Port               Dir  Width  Budget  Reset  Meaning
 ``unload_data``    in   576    380            unload word
 ``unload_valid``   in   1      380            the word on ``unload_data`` is valid
 ``unload_ready``   out  1      380     0      the tile takes the word at the coming edge
-``hold``           in   1      500            freeze request, sampled at every edge
+``hold``           in   1      500            hold request, sampled at every edge. It stops the
+                                              output stage in the next cycle and the pipeline
+                                              and ``unload_ready`` two cycles later
 ``frame_start``    in   1      500            one-cycle pulse that commits ``cfg_*`` and clears the
                                               counters
 ``cfg_valid``      in   1      500            the configuration on ``cfg_*`` is valid
@@ -96,7 +98,8 @@ Port               Dir  Width  Budget  Reset  Meaning
 ``out_addr``       out  18     700     none   bank address of the head word
 ``out_valid``      out  4      700     0      one-hot bank select, all 0 when nothing is sent
 ``miss``           out  1      700     0      an acceptance cycle passed with ready high and
-                                              valid low
+                                              valid low, flagged on the output stage's time
+                                              (specification, section 3.2)
 ``idle``           out  1      700     1      no frame is running in the tile
 ``scan_en``        in   1      shift          scan enable, drives every clock gate's test input
 ``test_mode``      in   1      shift          test mode
@@ -122,9 +125,12 @@ stitches the chains, and the RTL ties these ``scan_out`` bits to 0. In
 A word is transferred at a rising edge of ``clk`` at which ``unloadT_valid``
 and ``unloadT_ready`` are both 1. ``unloadT_ready`` comes from a flop of the
 tile and does not depend on ``unloadT_valid``. It is 1 only in the tile's
-acceptance cycles, which are at most every second cycle. It is 0 in held
-cycles, outside a frame, while the configuration is not valid, after the
-frame's last word and in reset.
+acceptance cycles, which are at most every second cycle. It is 0 in the
+tile's held pipeline cycles, outside a frame, while the configuration is not
+valid, after the frame's last word and in reset. A held pipeline cycle comes
+two cycles after a held cycle of the tile's output stage and three cycles
+after a cycle in which the tile's ``hold`` pin is high (specification,
+section 3.2).
 
 The array may raise and drop ``unloadT_valid`` in any cycle. At an edge where
 both are 1, ``unloadT_data`` must carry the word. At any other edge the data is
@@ -132,9 +138,8 @@ ignored. A word that is not taken must be presented again, because the array
 moves to its next word only after a transfer. A missing word (valid 0 at an
 edge where ready is 1) loses nothing, and the block holds the other tiles until
 the late tile has caught up. After a lone missing word in acceptance cycle
-``A``, with no other missing word or bank stall near it, every other tile is
-held in cycles ``A+6`` and ``A+7`` and its ready is 0 there (specification,
-section 4.5).
+``A``, with no other missing word or bank stall near it, the ready of every
+other tile is 0 in cycles ``A+8`` and ``A+9`` (specification, section 4.5).
 
 3.2 Word order and format
 -------------------------

@@ -102,9 +102,10 @@ offsets reset to 0.
 3.1 Pipeline
 ------------
 
-The tile is a fixed-latency pipeline with one register stage a unit. A word
-moves one stage in every active cycle (section 3.2) and never waits inside the
-tile. The following table gives the stages with ``LANES`` = 24.
+The tile is a pipeline of four register stages, one a unit, followed by an
+output stage of two entries. A word moves one stage in every active cycle of
+the pipeline (section 3.2) and never waits in stages U to S. Only a hold makes
+it wait in stage O. The following table gives the stages with ``LANES`` = 24.
 
 =====  ===========================================================  =========
 Stage  Unit                                                         Flops
@@ -113,15 +114,16 @@ U      unload register and its valid flag                           577
 R      rotation network (log-depth barrel of 24 slots) and mirror   576
 D      prefix-XOR Gray decoder, 48 codes                            576
 S      subtractor array with offset and clamp                       288
-O      head register, drives ``out_data``                           288
+O      head register (drives ``out_data``) and second entry         576
 =====  ===========================================================  =========
 
-The requirements name a two-entry output stage, and the tile deviates from
-them. With ``LANES`` = 24 stage O is one 288-bit head register, because every
-word is sent in the cycle it reaches the head and the next word arrives two
-active cycles later, so a second entry would never be written. With
-``LANES`` = 12 the second entry is the 144-bit assembly register described
-below.
+Stage O holds at most two words, in order. The head is sent at the tile's
+send slot. The second entry takes the word that stage S delivers while the
+head still holds a word whose send slot a hold has taken, and passes it to the
+head at the edge that ends the head's send cycle. It is written only under
+holds, in every hold of two or more cycles that begins at the tile's send slot
+(section 3.3). Bank stalls and catch-up steps therefore write it, while a
+frame drained without either leaves its flops idle.
 
 The unload register loads on the registered ``unload_ready`` alone, and
 ``unload_valid`` is captured as a flag beside it. The late input therefore
@@ -132,7 +134,12 @@ rotates and mirrors all 24 slots, and holds the word for two active cycles. A
 beat select then passes slots 0 to 11 in the first cycle (beat 0) and slots 12
 to 23 in the second (beat 1). Stages D and S handle one beat a cycle. The output
 stage keeps beat 0 in an assembly register and loads the head with both halves
-when beat 1 arrives. The following table gives the stages with ``LANES`` = 12.
+when beat 1 arrives. Where a 24-lane word would go to the second entry, beat 1
+is loaded into a 144-bit upper register instead, and the upper and assembly
+registers form the second entry until the word moves into the head. The next
+beat 0 never finds the assembly register in use, because the pipeline does
+not deliver again until two cycles after that move. The following table gives
+the stages with ``LANES`` = 12.
 
 =====  ===========================================================  =========
 Stage  Unit                                                         Flops
@@ -141,7 +148,7 @@ U      unload register and its valid flag                           577
 R      rotation network and mirror, word held for two cycles        576
 D      Gray decoder, 24 codes a beat                                288
 S      subtractor array, 12 results a beat                          144
-O      assembly register (beat 0) and head register                 432
+O      assembly (beat 0), upper (beat 1) and head registers         576
 =====  ===========================================================  =========
 
 ``LANES`` is a parameter of ``cds_tile`` with the default 24. It is set from
@@ -154,20 +161,41 @@ selectable for its own test (section 11.3).
 3.2 Active cycles and phase
 ---------------------------
 
-The tile samples its ``hold`` pin at every rising edge. A cycle is active when
-the ``hold`` sampled at the edge that starts it was 0. In a held cycle every
-stage, the acceptance, the phase and the send slot are frozen, and
-``unload_ready`` and ``out_valid`` are 0.
+The tile samples its ``hold`` pin at every rising edge. The output stage and
+the pipeline (the acceptance and stages U to S) have their own active cycles,
+which the following table defines for cycle ``n``, the cycle that starts at
+edge ``n``.
 
-The phase toggles in every active cycle. The edge that samples
-``frame_start`` sets it to 0 for the first cycle of the frame. Phase 0 is a
-south cycle and phase 1 a north cycle. South tiles (``tile_index[2]`` = 0)
-send in south cycles and north tiles in north cycles.
+=============================  ====================================================
+Part                           Active in cycle ``n`` when
+=============================  ====================================================
+output stage (stage O, send)   the ``hold`` sampled at edge ``n`` was 0
+pipeline (acceptance, U to S)  the ``hold`` sampled at edge ``n-2`` was 0, or ``n``
+                               is one of the first two cycles of a frame
+=============================  ====================================================
 
-A tile accepts a word only in the active cycles whose parity brings the word to
-the head exactly at a send slot, so at most one word every two active cycles.
-The following table gives the stage that holds a word accepted in active cycle
-``A`` (the handshake completes at the edge that ends ``A``).
+A hold therefore stops the output stage in the next cycle and the pipeline two
+cycles later, and releases them in the same order. The edge that samples
+``frame_start`` marks the two earlier samples as 0 for the pipeline, so that
+the pipeline starts every frame in step with the output stage. In its held
+cycles the pipeline keeps its registers and its phase, and ``unload_ready`` is
+0. In its held cycles the output stage keeps its phase and sends nothing, so
+``out_valid`` is 0, but stage O can still take a word from stage S
+(section 3.3).
+
+Each part has a phase that toggles in its active cycles, and the edge that
+samples ``frame_start`` sets both to 0 for the first cycle of the frame. Phase
+0 is a south cycle and phase 1 a north cycle. South tiles (``tile_index[2]`` =
+0) send in the output stage's south cycles and north tiles in its north cycles.
+In cycle ``n`` the pipeline is ahead of the output stage by as many active
+cycles as the output stage was held in cycles ``n-1`` and ``n-2`` (0, 1 or 2),
+and the two phases differ when that number is 1.
+
+A tile accepts a word only in the pipeline's active cycles whose parity brings
+the word to stage O exactly at a send slot when no hold acts, so at most one
+word every two active cycles. The following table gives the stage that holds a
+word accepted in cycle ``A`` when no hold acts (the handshake completes at the
+edge that ends ``A``).
 
 =================  =====  =====  ===========  ===========  ===========  ===========
 ``LANES``          U      R      D            S            Sent         Accepting
@@ -176,35 +204,122 @@ The following table gives the stage that holds a word accepted in active cycle
 12                 A+1    A+2    A+3, A+4     A+4, A+5     A+6          own row's cycles
 =================  =====  =====  ===========  ===========  ===========  ===========
 
+No hold acts on a word accepted in cycle ``A`` when the tile's ``hold``
+samples at edges ``A-1`` to ``A+5`` (``A+6`` with ``LANES`` = 12) are all 0.
+Such a word is always sent in the cycle that the table gives, which is the
+tile's fixed latency.
+
 With ``LANES`` = 24 a south tile therefore accepts in north cycles, and a north
 tile in south cycles. With ``LANES`` = 12 each tile accepts in its own row's
-cycles.
+cycles. Under holds a word passes stages U to S in the pipeline's active cycles,
+enters stage O behind any word already there and leaves at the send slot that
+section 3.3 gives.
 
-``unload_ready`` is 1 in an acceptance cycle while the frame is running,
-``cfg_valid`` is 1 and the frame still has words to accept, and 0 otherwise.
-``miss`` is 1 in the cycle after an acceptance cycle in which ready was 1 and
-valid was 0.
+``unload_ready`` is 1 in an acceptance cycle (an active pipeline cycle of the
+acceptance phase) while the frame is running, ``cfg_valid`` is 1 and the frame
+still has words to accept, and 0 otherwise. Its flop is loaded at edge ``n``
+from the hold sample of edge ``n-2``, the pipeline's phase and the frame state,
+so the ``hold`` pin does not reach it. The first cycle of a frame has phase 0,
+so it is an acceptance cycle of the north tiles with ``LANES`` = 24 and of the
+south tiles with ``LANES`` = 12, and their ready is 1 in it. For that cycle the
+flop takes the ``frame_start`` pin and the ``cfg_words`` and ``cfg_rows``
+inputs in place of the frame state.
+
+``miss`` reports an acceptance cycle ``A`` in which ready was 1 and valid was 0.
+It is raised on the output stage's time, so that the arbiter can follow the
+empty slot as if the whole tile stopped with its output stage (section 4.5).
+With ``r`` the number of held output-stage cycles among ``A-1`` and ``A``,
+``miss`` is 1 in ``A+1`` when ``r`` is 0, and otherwise in the cycle after the
+``r``-th active output-stage cycle after ``A``. It is 1 for one cycle. A miss is
+always flagged no later than the edge at which the next one is found, so one
+count of 2 bits holds the pending flag.
 
 3.3 Send, bank and address
 --------------------------
 
-Every accepted word is sent in the cycle it reaches the head, which is always
-the tile's slot. In that cycle ``out_valid[b]`` is 1 for the word's bank ``b``,
-and ``out_data`` and ``out_addr`` carry the word and its address. In every
-other cycle ``out_valid`` is 0. Each ``out_valid`` bit is a flop. The decision
-for cycle ``n`` is taken at edge ``n`` from the ``hold`` pin sampled at that
-edge, the stage contents and the slot.
+Stage O keeps the tile's slots in order. At the end of every active pipeline
+cycle whose pipeline phase is opposite to the tile's send phase, stage S
+delivers a slot, which carries a word or, after a missed acceptance, no word. In every
+send slot (an active output-stage cycle of the tile's phase) the output stage
+takes the slot in its head. If the slot carries a word, ``out_valid[b]`` is 1
+for the word's bank ``b``, and ``out_data`` and ``out_addr`` carry the word and
+its address. In every other cycle ``out_valid`` is 0. An empty slot therefore
+keeps its own send slot, and a later word never moves into it. Each
+``out_valid`` bit is a flop. The decision for cycle ``n`` is taken at edge
+``n`` from the ``hold`` pin sampled at that edge, the contents of stage O and
+the slot.
+
+The moves of stage O at the edge that ends cycle ``n`` are given in the
+following table. ``H(m)`` is 1 when the output stage is held in cycle ``m``,
+and the samples that ``frame_start`` marks count as 0. A slot without a word
+moves in the same way but loads no register.
+
+=========================  =========================================================
+Move                       Condition
+=========================  =========================================================
+stage S to the head        stage S delivers in ``n``, and ``H(n)`` = 0 or ``H(n-1)`` = 0
+stage S to second entry    stage S delivers in ``n``, ``H(n)`` = 1 and ``H(n-1)`` = 1
+second entry to the head   ``n`` is a send slot, ``H(n-1)`` = 1 and ``H(n-2)`` = 1
+=========================  =========================================================
+
+Two entries are always enough. In cycle ``n`` stage O holds the slots that the
+pipeline has delivered and the output stage has not yet taken. With the
+pipeline ahead by ``H(n-1) + H(n-2)`` active cycles, these are the slots of at
+most three consecutive active pipeline cycles, and only every second one
+delivers. Both entries are in use only when ``H(n-1)`` = ``H(n-2)`` = 1 and
+``n`` has the send phase. The second entry is written only from stage S and
+only while it is empty, the head is loaded only when it is empty or sends in
+the same cycle, and no slot passes another, so words leave in order and none
+is lost or overwritten for any pattern of holds.
+
+Every hold of two or more cycles that begins at a send slot passes a slot
+through the second entry. The head keeps its own slot, and the slot that
+stage S delivers in the hold's second cycle goes into the second entry. The
+second entry's register is loaded only if that slot carries a word, whether or
+not the head's slot does. The slot moves into the head at the end of the first
+send slot after the hold and is sent in the next. The rows send in alternate
+cycles, so every hold of two or more cycles meets the send slot of one row
+first. A bank stall holds every tile (section 4.4) and writes the second
+entries of that row. A catch-up step (section 4.5) holds the ahead tiles'
+output stages from cycle ``A+6``, which is a send cycle of the row other than
+the lagging tile's with ``LANES`` = 24 and of the lagging tile's own row with
+``LANES`` = 12. It writes the second entries of the ahead tiles in that row.
 
 The tile computes the bank and the address of each word from its own send
-counters (``k mod 4``, the row base and ``w'``, section 4.3), so the top keeps
-no copy of the schedule. ``idle`` is 0 from the edge that samples
-``frame_start`` until the frame's last word has been sent, and 1 otherwise.
+counters (``k mod 4``, the row base and ``w'``, section 4.3) when the word
+enters the head, from stage S or from the second entry. Words enter the head in
+order, so the second entry keeps no address, and the top keeps no copy of the
+schedule. ``idle`` is 0 from the edge that samples ``frame_start`` until the
+frame's last word has been sent, also while that word waits in the second
+entry, and 1 otherwise.
+
+A word that waits in either entry meets the events of the following table.
+
+==================  =============================================================
+Event               Word in the head or the second entry
+==================  =============================================================
+frame end           sent in order at the tile's next send slots. ``idle`` stays 0
+                    until the last word has been sent, so the sequencer does not
+                    end the frame before it.
+``frame_start``     cannot occur, because the sequencer starts a frame only when
+                    every tile is idle and every bank port is empty
+                    (section 4.7). The tile asserts that both entries are empty.
+tile ``rst_n``      never sent. The first edge that samples ``rst_n`` low clears
+                    ``out_valid``, and the reset from the registered copy one edge
+                    later clears the entries' valid flags, so the word is
+                    discarded with the frame (section 5.1).
+top ``rst_n``       as for the tile's ``rst_n``, which it reaches through the reset
+                    tree. A word sent in the cycle before the tile samples the
+                    reset is dropped by the bank ports (section 5.3).
+``hresetn``         no effect. The word is sent as usual.
+==================  =============================================================
 
 3.4 Frame start and configuration
 ---------------------------------
 
 The edge that samples ``frame_start`` commits ``cfg_*`` into the tile's own
-registers, clears the row, word and bank counters and sets phase 0. The
+registers, clears the row, word and bank counters, sets both phases to 0 and
+marks the pipeline's two earlier hold samples as 0 (section 3.2). The
 committed values stay fixed for the frame. ``cfg_*`` may change at any other
 time without effect.
 
@@ -327,7 +442,11 @@ follows::
 The threshold cannot be lower, because a bank port with its ready high holds
 one word in steady state and must not stop the tiles. The FIFO is therefore
 4 entries deep (the head, which drives ``bankB_*``, and 3 skid entries) and
-never overflows. All tiles are held alike, so their phases stay aligned.
+never overflows. All tiles are held alike, so their phases stay aligned. The
+hold stops each tile's output stage at once, and the words that its pipeline
+delivers in the next two cycles wait in stage O (section 3.3). The tiles
+still stop sending from the cycle that starts at edge ``n+2``, so the skid
+depth is unchanged.
 
 A skid entry loads every arriving word while the write pointer names it, not
 only the words that must wait. The named entry is free unless all three hold
@@ -347,16 +466,29 @@ ports then need no inverter. Reset loads it with ones, so ``bankB_data`` and
 
 A tile whose word is missing in an acceptance cycle falls two active cycles
 behind the others. The empty slot left by the missing word moves down the
-tile's pipeline in the tile's own active cycles and reaches the head five
-active cycles after the miss. The arbiter registers each tile's ``miss`` flag
-in the spine and follows the empty slot through the first three stages, using
-its own record of the tile's holds (a tile is active two cycles after its hold
-request was low). When the slot reaches stage 3 the arbiter adds 1 to the
+tile's pipeline in the pipeline's active cycles, keeps its place in stage O
+(section 3.3) and reaches the send slot five output-stage active cycles after
+the miss. The tile raises ``miss`` on its output stage's time (section 3.2), so
+the arbiter sees every tile as if the whole tile stopped with its output
+stage. It registers each tile's ``miss`` flag in the spine and follows the
+empty slot through the first three stages, using its own record of the tile's
+holds (a tile's output stage is active two cycles after its hold request was
+low). When the slot reaches stage 3 the arbiter adds 1 to the
 tile's deficit ``d[t]`` (3 bits). Tiles with ``d[t] < max(d)`` are ahead.
 Each catch-up step holds them for two cycles in which ``global_hold`` is 0 and
 then adds 1 to their deficit. When all deficits are equal they are all
 cleared. While every deficit is nonzero all of them are lowered by one, so a
-long gap cannot wrap the 3-bit counters. The deficits and the slot trackers
+long gap cannot wrap the 3-bit counters.
+
+The set of ahead tiles is taken at the edge that starts a step and kept for
+the step's two cycles, so a count that arrives during a step acts from the
+next step. At every edge the arbiter first adds the stage-3 counts and the
+increment of a step that ends at that edge, then clears or lowers the
+deficits, and takes the next step's set from the sums when no step runs or
+the running one ends. Each slot tracker advances in the active output-stage
+cycles of its tile as its record of the holds shows them. If the set were
+taken again in the second cycle of a step, a tile whose count arrived in the
+first cycle would be held for one cycle only and would lose its phase. The deficits and the slot trackers
 are cleared when the sequencer launches a frame. A step of two cycles keeps
 every tile's phase parity, so the rows stay on their slots. The hold pin of
 tile ``t`` is ``global_hold | catchup_hold[t]``, registered at the column.
@@ -369,8 +501,10 @@ ahead tiles and the lagging tile, so two tiles send to one bank (design review,
 finding I1). A hold of the lagging tile itself delays its slot and the
 count alike.
 
-For a miss in acceptance cycle ``A`` (``LANES`` = 24) the lagging tile sends
-its delayed word ``k`` in ``A+7``, when the tiles ahead would send word
+The cycles below are those of a lone miss, with no hold near it, so the
+pipeline and the output stage are in step. For a miss in acceptance cycle
+``A`` (``LANES`` = 24) the lagging tile sends its delayed word ``k`` in
+``A+7``, when the tiles ahead would send word
 ``k+1`` to the same bank. Their send in ``A+7`` is decided at edge ``A+7`` from
 the ``hold`` pin in cycle ``A+6``. The bound is therefore that the ahead tiles'
 pins are high in two consecutive cycles, the first no later than ``A+6``. The
@@ -387,8 +521,9 @@ column register (tile ``hold``)                          A+5
 =======================================================  ======================
 
 The ahead tiles' pins are high in ``A+5`` and ``A+6``, so the first of them is
-within the bound. Those tiles are held, with ``unload_ready`` at 0, in ``A+6``
-and ``A+7``, and their word ``k+1`` leaves in ``A+9`` together with the lagging
+within the bound. The output stages of those tiles are held in ``A+6`` and
+``A+7`` and their pipelines, with ``unload_ready`` at 0, in ``A+8`` and
+``A+9``. Their word ``k+1`` leaves in ``A+9`` together with the lagging
 tile's. A tile that misses in every acceptance cycle still meets the bound,
 because each step starts at the edge that completes the one before. With
 ``LANES`` = 12 the delayed word is sent in ``A+8`` and the bound moves to
@@ -399,10 +534,11 @@ because each step starts at the edge that completes the one before. With
 
 A bank port adds exactly one cycle when its ready is high. An arriving word
 enters the head register at the edge that ends its send cycle whenever no older
-word waits. With every ``bankB_ready`` high and no hold, a word whose unload
-handshake completes in cycle ``A`` is presented on its bank port first in cycle
-``A+6`` (``LANES`` = 24) or ``A+7`` (``LANES`` = 12) and is written at the end
-of that cycle. Both are within the 8 cycles that the frame sequencer allows.
+word waits. A word whose unload handshake completes in cycle ``A`` is
+presented on its bank port first in cycle ``A+6`` (``LANES`` = 24) or ``A+7``
+(``LANES`` = 12) and is written at the end of that cycle when no hold acts on
+it in its tile (section 3.2) and its bank's ready is high in cycles ``A`` to
+``A+6`` (``A+7``). Both are within the 8 cycles that the frame sequencer allows.
 
 4.7 Frame sequencer
 -------------------
@@ -857,7 +993,7 @@ cycle. Its budget is split as follows::
                                                           across the spine)
 
 The spine-side inputs leave the tile 941 - 500 - 28 = 413 ps, which covers the
-``hold`` pin to the clock-gate enables and the ``out_valid`` flops. The review
+``hold`` pin to its sample flop and the ``out_valid`` flops. The review
 estimate of the whole crossbar path is 0.7 to 0.8 ns at SS with derates and
 skew.
 
@@ -930,7 +1066,7 @@ written by the end. Two rules are checked wherever they apply:
 * After an accepted START, the first STATUS read that shows FRAME_ACTIVE = 0
   must still show BUSY = 1 (section 4.8).
 * After a lone miss in acceptance cycle ``A``, with 20 undisturbed cycles
-  before it, every other tile's ready must be 0 in ``A+6`` and ``A+7``
+  before it, every other tile's ready must be 0 in ``A+8`` and ``A+9``
   (section 4.5).
 
 The twelve runs are given in the following table.
@@ -975,9 +1111,10 @@ of the frame.
 11.3 Other checks
 -----------------
 
-The RTL carries assertions of its own: the fixed latency of section 3.2 in
-every tile, ``out_valid`` one-hot or zero, no two tiles on one bank in a cycle,
-no FIFO overflow and no deficit out of range. The assertions of the tile, the
+The RTL carries assertions of its own: the fixed latency of section 3.2
+wherever no hold acts, the moves of stage O (section 3.3) and the time of
+``miss`` in every tile, ``out_valid`` one-hot or zero, no two tiles on one bank
+in a cycle, no FIFO overflow and no deficit out of range. The assertions of the tile, the
 crossbar and the arbiter wait until reset has acted, which ``reset_seen`` flags
 record. The flags start at 0 through an initial value that only simulation
 honours and feed only the assertions, so synthesis removes them and runs from
@@ -1100,3 +1237,15 @@ The table below lists each change after the freeze with its reason.
      - Sign-off timing of the first routed top (run top-03): -39.5 ps setup
        at SS on 35 endpoints, 33 of them these enables, through
        ``bankB_ready`` or a tile's ``out_valid`` and the head's state.
+   * - ``rtl/cds_tile_control.sv``, ``rtl/cds_output_stage.sv``,
+       ``rtl/cds_unload_port.sv``, ``rtl/cds_tile.sv``
+     - Stage O has two entries of 288 bits (section 3.1). The pipeline stops
+       on the ``hold`` sample two edges older than the output stage's, a word
+       delivered while the head waits goes into the second entry, and
+       ``miss`` is raised on the output stage's time (sections 3.2 and 3.3).
+       The ``hold`` pin no longer reaches ``unload_ready``. The top and the
+       bank side are unchanged, and the testbench's catch-up check moves to
+       ``A+8`` and ``A+9`` (section 11.2).
+     - Review against the requirements, which name a two-entry output stage
+       that holds 288-bit words. The tile had one entry with ``LANES`` = 24
+       (design review, finding I2).

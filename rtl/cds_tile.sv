@@ -41,8 +41,9 @@ module cds_tile #(
     localparam int BEATS = 24 / LANES;
 
     logic                 reset;
-    logic                 active;
+    logic                 pipe_active;
     logic                 accept_next;
+    logic                 miss_next;
     logic                 frame_setup;
     logic [4:0]           rotate;
     logic                 mirror;
@@ -52,8 +53,10 @@ module cds_tile #(
     logic                 rotator_load;
     logic [BEATS-1:0]     decoder_load;
     logic                 subtractor_load;
-    logic [BEATS-1:0]     result_load;
+    logic                 assembly_load;
+    logic                 second_load;
     logic                 head_load;
+    logic                 head_from_second;
     logic [3:0]           next_bank;
     logic [3:0]           head_bank;
     logic                 head_last;
@@ -69,39 +72,42 @@ module cds_tile #(
     cds_tile_control #(
         .LANES (LANES)
     ) u_control (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .tile_row        (tile_index[2]),
-        .hold            (hold),
-        .frame_start     (frame_start),
-        .cfg_valid       (cfg_valid),
-        .cfg_rotate      (cfg_rotate),
-        .cfg_mirror      (cfg_mirror),
-        .cfg_offset      (cfg_offset),
-        .cfg_words       (cfg_words),
-        .cfg_rows        (cfg_rows),
-        .unload_valid    (unload_valid),
-        .unload_ready    (unload_ready),
-        .unload_full     (unload_full),
-        .next_bank       (next_bank),
-        .head_bank       (head_bank),
-        .head_last       (head_last),
-        .reset           (reset),
-        .active          (active),
-        .accept_next     (accept_next),
-        .frame_setup     (frame_setup),
-        .rotate          (rotate),
-        .mirror          (mirror),
-        .offset          (offset),
-        .words           (words),
-        .rows            (rows),
-        .rotator_load    (rotator_load),
-        .decoder_load    (decoder_load),
-        .subtractor_load (subtractor_load),
-        .result_load     (result_load),
-        .head_load       (head_load),
-        .out_valid       (out_valid),
-        .idle            (idle)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .tile_row         (tile_index[2]),
+        .hold             (hold),
+        .frame_start      (frame_start),
+        .cfg_valid        (cfg_valid),
+        .cfg_rotate       (cfg_rotate),
+        .cfg_mirror       (cfg_mirror),
+        .cfg_offset       (cfg_offset),
+        .cfg_words        (cfg_words),
+        .cfg_rows         (cfg_rows),
+        .unload_valid     (unload_valid),
+        .unload_ready     (unload_ready),
+        .unload_full      (unload_full),
+        .next_bank        (next_bank),
+        .head_bank        (head_bank),
+        .head_last        (head_last),
+        .reset            (reset),
+        .pipe_active      (pipe_active),
+        .accept_next      (accept_next),
+        .miss_next        (miss_next),
+        .frame_setup      (frame_setup),
+        .rotate           (rotate),
+        .mirror           (mirror),
+        .offset           (offset),
+        .words            (words),
+        .rows             (rows),
+        .rotator_load     (rotator_load),
+        .decoder_load     (decoder_load),
+        .subtractor_load  (subtractor_load),
+        .assembly_load    (assembly_load),
+        .second_load      (second_load),
+        .head_load        (head_load),
+        .head_from_second (head_from_second),
+        .out_valid        (out_valid),
+        .idle             (idle)
     );
 
     cds_address_counter u_address (
@@ -128,8 +134,9 @@ module cds_tile #(
         .rst_n        (rst_n),
         .reset        (reset),
         .scan_en      (scan_en),
-        .active       (active),
+        .pipe_active  (pipe_active),
         .accept_next  (accept_next),
+        .miss_next    (miss_next),
         .unload_data  (unload_data),
         .unload_valid (unload_valid),
         .unload_ready (unload_ready),
@@ -175,12 +182,15 @@ module cds_tile #(
     cds_output_stage #(
         .LANES (LANES)
     ) u_output (
-        .clk         (clk),
-        .reset       (reset),
-        .scan_en     (scan_en),
-        .result_load (result_load),
-        .results_in  (results),
-        .out_data    (out_data)
+        .clk              (clk),
+        .reset            (reset),
+        .scan_en          (scan_en),
+        .assembly_load    (assembly_load),
+        .second_load      (second_load),
+        .head_load        (head_load),
+        .head_from_second (head_from_second),
+        .results_in       (results),
+        .out_data         (out_data)
     );
 
     // ------------------------------------------------------------------------

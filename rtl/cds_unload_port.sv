@@ -7,8 +7,9 @@ module cds_unload_port (
     input  logic         rst_n,
     input  logic         reset,
     input  logic         scan_en,
-    input  logic         active,
+    input  logic         pipe_active,
     input  logic         accept_next,
+    input  logic         miss_next,
     input  logic [575:0] unload_data,
     input  logic         unload_valid,
     output logic         unload_ready,
@@ -27,7 +28,7 @@ module cds_unload_port (
             miss         <= 1'b0;
         end else begin
             unload_ready <= accept_next;
-            miss         <= unload_ready & ~unload_valid;
+            miss         <= miss_next;
         end
     end
 
@@ -41,7 +42,7 @@ module cds_unload_port (
             unload_full <= 1'b0;
         end else if (unload_ready) begin
             unload_full <= unload_valid;
-        end else if (active) begin
+        end else if (pipe_active) begin
             unload_full <= 1'b0;
         end
     end

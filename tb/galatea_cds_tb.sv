@@ -26,10 +26,10 @@ module galatea_cds_tb;
   localparam int QUIET = 40;
 
   // A lone miss in acceptance cycle A raises the catch-up hold at the other
-  // tiles' pins in A+5 and A+6, so those tiles are held, with ready low, in
-  // A+6 and A+7. The check needs QUIET_BEFORE undisturbed cycles ahead of
-  // the miss.
-  localparam int STEP_FIRST   = 6;
+  // tiles' pins in A+5 and A+6. Their pipelines follow the output stages by
+  // two cycles, so ready is low in A+8 and A+9. The check needs QUIET_BEFORE
+  // undisturbed cycles ahead of the miss.
+  localparam int STEP_FIRST   = 8;
   localparam int QUIET_BEFORE = 20;
 
   localparam real HCLK_PERIOD = 4.0;
