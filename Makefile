@@ -80,7 +80,7 @@ $(TILE)/4_3_place.lef: $(TILE)/4_3_place.odb
 # ----------------------------------------------------------------------------
 # Tile: clock tree to GDS and views
 # ----------------------------------------------------------------------------
-.PHONY: tile-cts tile-grt tile-route tile-fill tile-final tile-views tile-stages
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-fill tile-final tile-views tile-stages
 
 ROUTE_SCRIPTS = $(PNR_SCRIPTS) flow/scripts/post_tree.tcl flow/scripts/leaf_span.tcl
 TILE_VIEWS    = $(TILE)/views
@@ -89,6 +89,7 @@ TILE_CORNERS  = SS TT FF
 tile-cts: $(TILE)/5_cts.odb
 tile-grt: $(TILE)/6_1_grt.odb
 tile-route: $(TILE)/6_2_route.odb
+tile-eco: $(TILE)/6_2_eco.odb
 tile-fill: $(TILE)/6_3_fill.odb
 tile-final: $(TILE)/6_final.gds
 tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/cds_tile_$(corner).lib) $(TILE_VIEWS)/cds_tile.lef
@@ -102,7 +103,10 @@ $(TILE)/6_1_grt.odb: $(TILE)/5_cts.odb flow/scripts/global_route.tcl $(ROUTE_SCR
 $(TILE)/6_2_route.odb: $(TILE)/6_1_grt.odb flow/scripts/detail_route.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,$(TILE),6_2_route,env $(TILE_ENV) $(OPENROAD) flow/scripts/detail_route.tcl)
 
-$(TILE)/6_3_fill.odb: $(TILE)/6_2_route.odb flow/scripts/fill.tcl $(ROUTE_SCRIPTS)
+$(TILE)/6_2_eco.odb: $(TILE)/6_2_route.odb flow/scripts/eco.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,$(TILE),6_2_eco,env $(TILE_ENV) $(OPENROAD) flow/scripts/eco.tcl)
+
+$(TILE)/6_3_fill.odb: $(TILE)/6_2_eco.odb flow/scripts/fill.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,$(TILE),6_3_fill,env $(TILE_ENV) $(OPENROAD) flow/scripts/fill.tcl)
 
 # The final database, its DEF, netlists and one SPEF a corner come from one
@@ -130,7 +134,7 @@ $(TILE_VIEWS)/cds_tile.lef: $(TILE)/6_final.odb flow/scripts/views.tcl $(ROUTE_S
 
 # Wall time and figures of every stage in one table.
 tile-stages:
-	@for stage in 5_cts 6_1_grt 6_2_route 6_3_fill 6_final; do \
+	@for stage in 5_cts 6_1_grt 6_2_route 6_2_eco 6_3_fill 6_final; do \
 	    printf '%-10s %s\n' $$stage "$$(cut -d' ' -f2- $(TILE)/logs/$$stage.time 2>/dev/null)"; \
 	    sed 's/^/           /' $(TILE)/reports/$${stage}_figures.txt 2>/dev/null; \
 	done | tee $(TILE)/reports/stages.txt

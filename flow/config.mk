@@ -9,12 +9,16 @@
 export PLATFORM_DIR           = $(FLOW_HOME)/platforms/asap7
 export THREADS                = 4
 
-# The first Vt gives the flops, tie cells and clock buffers.
-export VT_LIST                = L
+# The first Vt gives the flops, tie cells and clock buffers, and synthesis
+# maps to it alone. The second (FAST_VT) is left to setup repair, which
+# swaps cells on failing paths to it; every other step keeps off it.
+export VT_LIST                = L SL
 PRIMARY_VT                    = $(firstword $(VT_LIST))
+export FAST_VT                = SL
 
 LIB_DIR                       = $(PLATFORM_DIR)/lib/NLDM
-asap7_libs                    = $(foreach vt,$(VT_LIST), \
+asap7_libs                    = $(call asap7_vt_libs,$(1),$(VT_LIST))
+asap7_vt_libs                 = $(foreach vt,$(2), \
                                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
                                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
                                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -35,7 +39,7 @@ TOP_JSON                     ?= design.json
 # Synthesis
 # ----------------------------------------------------------------------------
 export CLOCK_PERIOD           = 941
-export SYNTH_LIBS             = $(LIBS_SS)
+export SYNTH_LIBS             = $(strip $(call asap7_vt_libs,SS,$(PRIMARY_VT)))
 export ABC_DRIVER             = BUFx2_ASAP7_75t_$(PRIMARY_VT)
 export ABC_LOAD               = 3.898
 export TIEHI_CELL             = TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
@@ -148,9 +152,20 @@ export ROUTE_END_ITERATION    = 64
 export ROUTE_KEEP_MARKERS     = 0
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# The last setup misses, slew misses and router markers are mended on the
+# routed database with extracted wires: resized or new cells and marker
+# nets are routed again, the rest stays as routed. A swap to the fast Vt
+# keeps the cell's footprint and pins, so it moves nothing.
+export ECO_SETUP_MARGIN       = 10
+export ECO_SLEW_MARGIN        = 10
+export ECO_KEEP_OUT           = 0.5
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-export ROUTED_STAGE           = 6_2_route
+export ROUTED_STAGE           = 6_2_eco
 export FILL_CELLS             = $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
                                   $(cell)_ASAP7_75t_$(PRIMARY_VT))
 
@@ -160,7 +175,7 @@ export FILL_CELLS             = $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 
 export LIBS_TT                = $(strip $(call asap7_libs,TT))
 export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
 export STREAM_LAYERS          = $(PLATFORM_DIR)/KLayout/asap7.lyt
-export CELL_GDS               = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(PRIMARY_VT)_220121a.gds
+export CELL_GDS               = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Clock edge at a tile's clk pin that the tile's timing views assume, in ps
 # by corner: the slowest of the eight on the routed top of run full-01. The

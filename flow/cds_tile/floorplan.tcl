@@ -10,8 +10,8 @@ proc master_area {master} {
     return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-proc snap_up {value step} {
-    return [expr {ceil($value / $step - 1e-9) * $step}]
+proc snap_near {value step} {
+    return [expr {round($value / $step) * $step}]
 }
 
 # ----------------------------------------------------------------------------
@@ -42,12 +42,15 @@ set margin_y $::env(CORE_MARGIN_Y)
 
 set core_target [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 set core_height [expr {sqrt($core_target / $::env(CORE_ASPECT))}]
-set core_width  [expr {$core_target / $core_height}]
 
-set die_width  [snap_up [expr {$core_width + 2 * $margin_x}] $::env(DIE_STEP_X)]
-set die_height [snap_up [expr {$core_height + 2 * $margin_y}] $::env(DIE_STEP_Y)]
-set core_width  [expr {$die_width - 2 * $margin_x}]
+# The height goes to the nearest row step and the width then follows the
+# target area to its nearest step, so the starting utilization lands within
+# one step of its target. Rounding both sides up added 0.3% of area, which
+# took the outline over its die-area goal.
+set die_height  [snap_near [expr {$core_height + 2 * $margin_y}] $::env(DIE_STEP_Y)]
 set core_height [expr {$die_height - 2 * $margin_y}]
+set die_width   [snap_near [expr {$core_target / $core_height + 2 * $margin_x}] $::env(DIE_STEP_X)]
+set core_width  [expr {$die_width - 2 * $margin_x}]
 
 initialize_floorplan \
     -site asap7sc7p5t \

@@ -24,7 +24,7 @@ set_routing_layers \
 # margins of the later stages hold from placement on.
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -225,8 +225,7 @@ TOP_TREE_ENV     = LEVEL_CHECKS=flow/galatea_cds/tile_views.tcl \
                    LEAF_SPAN_LIMITS="hclk $(TOP_HCLK_LEAF_SPAN)" \
                    MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
                    ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
-                   ROUTE_KEEP_MARKERS=1 \
-                   ROUTED_STAGE=6_2_eco
+                   ROUTE_KEEP_MARKERS=1
 TOP_TREE_RUN     = env $(TOP_ENV) $(TOP_VIEWS_ENV) $(TOP_TREE_ENV) $(OPENROAD)
 
 top-cts: $(TOP)/5_cts.odb
@@ -246,16 +245,9 @@ $(TOP)/6_2_route.odb: $(TOP)/6_1_grt.odb flow/scripts/detail_route.tcl $(TOP_TRE
 	$(call run_stage,$(TOP),6_2_route,env ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_TREE_RUN) \
 	    flow/scripts/detail_route.tcl)
 
-# The last setup misses and router markers are mended by ECO on the routed
-# database: resized or new cells and marker nets are routed again, the rest
-# stays as routed.
-export ECO_SETUP_MARGIN = 5
-export ECO_SLEW_MARGIN  = 10
-export ECO_KEEP_OUT     = 0.5
-
-$(TOP)/6_2_eco.odb: $(TOP)/6_2_route.odb flow/galatea_cds/eco.tcl $(TOP_TREE_SCRIPTS)
+$(TOP)/6_2_eco.odb: $(TOP)/6_2_route.odb flow/scripts/eco.tcl $(TOP_TREE_SCRIPTS)
 	$(call run_stage,$(TOP),6_2_eco,env ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_TREE_RUN) \
-	    flow/galatea_cds/eco.tcl)
+	    flow/scripts/eco.tcl)
 
 $(TOP)/6_3_fill.odb: $(TOP)/6_2_eco.odb flow/scripts/fill.tcl $(TOP_TREE_SCRIPTS)
 	$(call run_stage,$(TOP),6_3_fill,$(TOP_TREE_RUN) flow/scripts/fill.tcl)

@@ -22,7 +22,7 @@ detailed_placement
 # Setup repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
 global_connect
 detailed_placement
 optimize_mirroring

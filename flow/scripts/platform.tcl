@@ -73,6 +73,38 @@ proc apply_dont_use {} {
             set_dont_use $cells
         }
     }
+    set_dont_use [fast_cells]
+}
+
+# Cells of the fast Vt that the flow may use at all
+proc fast_cells {} {
+    set cells {}
+    foreach cell [get_lib_cells -quiet */*_ASAP7_75t_$::env(FAST_VT)] {
+        set name [get_name $cell]
+        set barred 0
+        foreach pattern $::env(PNR_DONT_USE) {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+
+# Setup repair is the one step that may swap cells to the fast Vt, so
+# that only failing paths take them.
+proc repair_setup {margin} {
+    set cells [fast_cells]
+    if {[llength $cells]} {
+        unset_dont_use $cells
+    }
+    repair_timing -setup -setup_margin $margin
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
 }
 
 # Fail when any endpoint, input or output lacks a constraint.

@@ -23,9 +23,9 @@ proc read_tree_constraints {} {
 # passes that the worst paths need.
 proc repair_tree_setup {} {
     if {$::env(REPAIR_MISSES_FIRST)} {
-        repair_timing -setup -setup_margin 0
+        repair_setup 0
     }
-    repair_timing -setup -setup_margin $::env(POST_TREE_SETUP_MARGIN)
+    repair_setup $::env(POST_TREE_SETUP_MARGIN)
 }
 
 # Inputs with a zero hold budget need about 40 ps each at FF. The delay

@@ -36,7 +36,8 @@ top_index = layout.cell(design).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
-layout.read(os.environ["CELL_GDS"])
+for path in os.environ["CELL_GDS"].split():
+    layout.read(path)
 
 # ----------------------------------------------------------------------------
 # Hardened blocks
@@ -46,7 +47,8 @@ layout.read(os.environ["CELL_GDS"])
 # DEF may give the same via name to another shape.
 if macro_gds:
     kit = pya.Layout()
-    kit.read(os.environ["CELL_GDS"])
+    for path in os.environ["CELL_GDS"].split():
+        kit.read(path)
     kit_names = {cell.name for cell in kit.each_cell()}
 
 for path in macro_gds:

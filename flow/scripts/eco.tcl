@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Top ECO on the routed database: last setup misses and markers
+# ECO on the routed database: last setup misses and markers
 # ============================================================================
 source flow/scripts/platform.tcl
 source flow/scripts/post_tree.tcl
@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 # resized ones are legalized.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_setup $::env(ECO_SETUP_MARGIN)
 if {[sta::worst_slack -min] < 0} {
     repair_hold
 }
@@ -94,12 +94,25 @@ foreach marker [supply_markers $report_dir/6_2_route_drc.rpt] {
     lappend keep_outs [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
 }
 
+# A swap to another Vt of the same cell keeps its footprint and pins, so
+# the cell stays where it is with its wires.
+proc vt_swap {old new} {
+    regsub {_ASAP7_75t_[A-Z]+$} $old {} old_cell
+    regsub {_ASAP7_75t_[A-Z]+$} $new {} new_cell
+    return [expr {$old ne $new && $old_cell eq $new_cell}]
+}
+
 set changed {}
+set swapped 0
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-            || $inst in $moved} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [vt_swap [dict get $masters $name] $master] && $inst ni $moved} {
+        incr swapped
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } elseif {![dict exists $masters $name] || [dict get $masters $name] ne $master || $inst in $moved} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -143,14 +156,31 @@ foreach name $reroute {
         odb::dbWire_destroy $wire
     }
 }
-puts "[llength $changed] cells changed, [llength $reroute] nets to route again ($marker_count from markers)"
+puts "[llength $changed] cells changed, $swapped swapped to another Vt, [llength $reroute] nets to route again ($marker_count from markers)"
 # A few gcells near the moved cells may read overflow; the detailed router
 # judges the wires themselves.
 global_route -end_incremental -allow_congestion -verbose
 
 # With nothing to route again the routed database stands as it is.
+# The router can stop on a pin it finds no access point for (DRT-1231), on
+# a net that was not touched. That net loses its wires too and the route
+# runs again, at most three times.
 if {[llength $reroute] > 0} {
-    set markers [route_details $report_dir/6_2_eco_drc.rpt]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {route_details $report_dir/6_2_eco_drc.rpt} markers]} {
+            break
+        }
+        if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $markers -> pin_name]} {
+            error $markers
+        }
+        set pin_net [[[get_pins $pin_name] net] name]
+        puts "route again after DRT-1231 at $pin_name: net $pin_net loses its wires"
+        set wire [[$block findNet $pin_net] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend reroute $pin_net
+    }
 } else {
     file copy -force $report_dir/6_2_route_drc.rpt $report_dir/6_2_eco_drc.rpt
     set markers 0
@@ -168,9 +198,12 @@ if {$markers > 0} {
 drt::check_drc -output_file $report_dir/6_2_eco_checker.rpt
 
 time_extracted 6_2_eco
-report_trunk 6_2_eco
+if {[has_trunk]} {
+    report_trunk 6_2_eco
+}
 report_design_area
 report_stage_figures 6_2_eco [list \
     "cells changed" [llength $changed] "" \
+    "Vt swaps" $swapped "" \
     "nets routed again" [llength $reroute] "" \
     "router markers" $markers ""]
