@@ -14,7 +14,8 @@ Galatea-CDS design review
 The plan was reviewed before design work by working concrete cases through it,
 and a second review of the revised plan added cases S1 to S5. Findings I1 and
 I2 came up while the design was built, and a review of the two-entry output
-stage added findings O1 to O7. Each finding is given in the following
+stage added findings O1 to O7. The first full pass (run full-01) left the
+misses C1 to C7. Each finding is given in the following
 table with its failing case, its severity, the fix now in the specification or
 the reason for none, its status and the testbench run (``+test=NAME``) or flow
 run that covers it.
@@ -241,8 +242,9 @@ run that covers it.
      - medium
      - Run ``bank_stall``, ``unload_gap`` and ``random`` in the 12-lane build
        as well.
-     - open
-     - not yet in ``tests/lanes12.sh``
+     - fixed
+     - ``tests/lanes12.sh`` (drain burst, ``bank_stall``, ``unload_gap``,
+       ``random`` seed 1)
    * - O3
      - The rule for writing the second entry named the head's word, not its
        slot. After a miss of tile 0 followed by a bank stall, the head holds
@@ -302,16 +304,81 @@ run that covers it.
      - fixed
      - ready only in the pipeline's acceptance cycles, ``bank_stall``,
        ``unload_gap``
+   * - C1
+     - The top's sign-off on the tile's Liberty view passed the path from
+       ``u_tile2/out_valid[2]_reg`` into bank 2's head with +3.7 ps at SS,
+       and flat timing missed it by 2.8 ps (run full-01).
+     - medium
+     - The view was written with an ideal clock edge (13.7 ps optimistic)
+       and counted the SDC's output load twice (8.2 ps pessimistic). The
+       tile's clock port now gets the top's edge (``TILE_CLOCK_SLEW``) and
+       the SPEF is read again before the model is written. The two analyses
+       then agree within 0.6 ps on that path.
+     - fixed
+     - run flat-01, flat timing in run full-03
+   * - C2
+     - The tile closed setup by 4.4 ps and the top by 3.7 ps at SS (run
+       full-01), and moving the tile's port buffers before placement left
+       the tile at 1.0 ps; the SLVT allowance was unused.
+     - medium
+     - Setup repair alone may swap a cell on a failing path to SLVT, and an
+       ECO stage on the routed database of each level repairs with
+       extracted wires and 10 ps of margin, keeping the wires of cells that
+       only change Vt.
+     - fixed
+     - runs full-03 (sign-off slack, Vt-mix script)
+   * - C3
+     - The tile's port buffers were added in its clock-tree stage, so
+       placement, repair and the floorplan check did not see them.
+     - low
+     - They go in before global placement; the scan ports' buffers after
+       stitching.
+     - fixed
+     - ``make check-floorplan``, run full-03
+   * - C4
+     - The top dropped 1.79% on VSS at a spine clock buffer and 1.59% on VDD
+       at the east-edge port buffers, against its 1.4% share (run full-01).
+     - medium
+     - Solved on run full-01's database, the mesh and the M2-to-M7 stacks
+       each took about half; the top's M7 straps and M8/M9 mesh now stand
+       every 5.4 um instead of 10.8 um (0.59% and 0.61% on that database).
+     - fixed
+     - run ir-01, sign-off ``ir`` and ``make check-ir-instances`` in run
+       full-03
+   * - C5
+     - One ``hclk`` leaf net spanned 92 um and read 60.10 ps of clock slew
+       at TT against 60 ps (run full-01).
+     - low
+     - After the tree is built, a leaf net of ``hclk`` whose sinks span more
+       than 40 um gives its far sinks to the nearest leaf of ``hclk``
+       (``flow/scripts/leaf_span.tcl``).
+     - fixed
+     - sign-off ``clocks`` in run full-03
+   * - C6
+     - The inverter driving ``cfg_offset[59]`` across the spine read 0.3255 ns
+       of slew at SS against 0.32 ns after routing (run full-01); the
+       configuration words had no planned distribution.
+     - low
+     - Placement repairs slew with the 20% margin of the later stages, so
+       the configuration words get their buffer trees there, and the ECO
+       repairs slew and capacitance on extracted wires with 10%. No
+       registered copies were added.
+     - fixed
+     - sign-off ``electrical`` in run full-03
+   * - C7
+     - The top's clock-tree, route, fill, final and stream scripts repeated
+       the tile's, and the ECO repeated the top's routing call.
+     - low
+     - One script per stage serves both levels, with the differences in
+       each level's settings; the top keeps its own floorplan, pin, grid,
+       placement and trunk scripts.
+     - fixed
+     - run full-03 (both levels built by the shared stages)
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the
 crossbar path, the clock insertion, the IR split and the scan port count.
 
-The 12-lane build runs only the drain burst until ``tests/lanes12.sh`` is
-extended (O2), so the holds of finding I2 are simulated with ``LANES`` = 24
-alone.
-
-The covering runs of R12 and S1 need the routed design, and the full
-floorplan check of R11 needs the placed top. Neither is built yet, so these
-runs have not been made. R11 is checked on the top's pin stage, where the
-channels measure 8.064 um between tiles, 9.936 um west and 9.882 um east.
+The covering runs of R12 and S1 are the top's sign-off runs (drc and
+timing), first made in run full-01. R11 is checked on the placed top by
+``make check-top-floorplan`` in every ``make signoff``.

@@ -352,6 +352,12 @@ mean insertion at the top's registers is 443.7 ps at SS, 344.3 ps at TT and
 ``clk`` pin, has a mean insertion of 197.2 ps at SS and 114.8 ps at FF on the
 routed tile (run tile-03c).
 
+The tile's timing views are written for the edge that the top presents at the
+tile's ``clk`` pin: 46.7 ps at SS, 39.9 ps at TT and 37.1 ps at FF, the
+slowest of the eight pins in run full-01. Each ps of a slower edge delays the
+tile's clock-to-output arcs by about 0.3 ps, and the flat timing of ``make
+signoff`` times the tiles with the edges that the top as built presents.
+
 With the neighbours clocked so, a bank write launched by this block has the
 470 ps budget before the bank's capture edge, and an unload word launched by
 the array may change at the block's own edge without a hold failure. A

@@ -884,8 +884,9 @@ Pins                                    Side
 --------------------------------
 
 Signals use M1 to M6 in the tile and M1 to M7 at the top. M8 and M9 carry
-power only. LVT cells are used first. SLVT cells may be used where timing needs
-them, on at most 32% of the cells of each level.
+power only. Synthesis and every repair use LVT cells. Only setup repair may
+swap a cell on a failing path to its SLVT twin, which has the same footprint
+and pins, and at most 32% of the cells of each level may be SLVT.
 
 8 Power grid and IR drop
 ========================
@@ -903,16 +904,18 @@ M1/M2  rails of 0.018 um on every row (0.54 um)      rails on the top's rows
 M5     straps of 0.12 um every 2.688 um              none
 M6     straps of 0.16 um every 5.12 um               none
 M7     straps of 0.544 um every 5.376 um, which      straps of 0.544 um every
-       are the tile's power pins                     10.8 um over the spine, the
-                                                     strips and the clock entry
-M8/M9  none                                          mesh of 1.6 um every 10.8 um
+       are the tile's power pins                     5.4 um outside the tiles'
+                                                     halos (spine, strips, channels)
+M8/M9  none                                          mesh of 1.6 um every 5.4 um
                                                      over the whole die, joined to
                                                      the tiles' M7 pins
 =====  ============================================  ==============================
 
 The M5 and M6 straps are kept narrow, because the unload bus and the rotation
 wiring need those layers. The PDK's deck limits M8 and M9 to
-2 um of width, so no strap or pad on them is wider.
+2 um of width, so no strap or pad on them is wider. The top's M7 and mesh
+pitches were halved from 10.8 um after run full-01, whose top dropped 1.79%
+against its 1.4% share (run record ir-01).
 
 8.2 Bumps
 ---------
@@ -921,12 +924,15 @@ The bump array has a 50 um pitch over the whole die, with VDD and VSS
 alternating in a checkerboard. Each bump lands on a 16 um footprint over the
 M9 straps. No pad is drawn, because of the 2 um width limit, and the sources
 for the IR analysis are points on the M9 straps under each footprint. The
-array follows from the built die::
+rows are centred and the last column ends half a footprint from the east
+edge, where the bank ports and their port buffers draw the densest current.
+The array follows from the built die (472.554 x 175.500 um with both output
+entries in the tile)::
 
-    columns = floor((458.73 - 16) / 50) + 1 = 9, margin (458.73 - 400) / 2 = 29.4 um
-    rows    = floor((172.26 - 16) / 50) + 1 = 4, margin (172.26 - 150) / 2 = 11.1 um
+    columns = floor((472.554 - 16) / 50) + 1 = 10, first at 472.554 - 8 - 450 = 14.55 um
+    rows    = floor((175.500 - 16) / 50) + 1 = 4, margin (175.500 - 150) / 2 = 12.75 um
 
-This gives 36 bumps, 18 on each rail.
+This gives 40 bumps, 20 on each rail.
 
 8.3 IR budget
 -------------
@@ -1108,6 +1114,28 @@ ports in the window, divided by the cycles of the window. The window starts at
 the first cycle in which all four ports transfer and ends at the last such cycle
 of the frame.
 
+A second bench (``tests/cds_tile_tb.sv``) drives one tile alone through its
+ports and runs as the tile's extra bench, so it counts for the tile's coverage
+and mutants. It holds a model of the output stage written from sections 3.2
+to 3.4 and checks in every cycle ``out_valid``, ``out_addr``, ``out_data``
+(against section 2's computation), ``unload_ready``, ``miss`` and ``idle``. Its
+runs are given in the following table.
+
+==========================  ===========================================================
+Run                         Covers
+==========================  ===========================================================
+``burst`` (tiles 2, 5)      no hold, one word every two cycles, fixed latency
+``backpressure`` (1, 6)     hold patterns of the arbiter's global hold under bank stalls
+``catchup`` (3, 4)          misses and the two-cycle catch-up steps of section 4.5
+``reset`` (7, 0)            ``rst_n`` in mid-stall with words in both entries
+``random`` (5)              all of the above at random
+==========================  ===========================================================
+
+Every run with holds counts the words written into the second entry and fails
+at its end if there were none, or if a written word was neither sent at its
+predicted slot nor dropped by a reset. With ``+model_no_second`` the model
+loses its second entry, and those runs fail.
+
 11.3 Other checks
 -----------------
 
@@ -1128,7 +1156,9 @@ Test                           Check
 ``tests/test_model.py``        the reference model (section 11.1)
 ``tests/lanes12.sh``           the testbench built with ``CDS_TILE_LANES`` = 12
                                runs the drain burst, which must end in BENCH PASS
-                               with a figure of at least 96
+                               with a figure of at least 96, then ``bank_stall``,
+                               ``unload_gap`` and ``random`` seed 1, which must
+                               end in BENCH PASS
 ``tests/four_state.sh``        Icarus runs the top from all-unknown registers,
                                with both resets together at their minimum
                                lengths and a frame of 2 x 2 words. It fails on

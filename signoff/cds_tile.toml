@@ -59,3 +59,21 @@ reason = "scan flops are swapped in after floorplan and chains stitched after gl
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile's reset is synchronous from the top's tree, so the tile has no test-mode logic; the port keeps the test ports of the plan alike at both levels"
+
+# ----------------------------------------------------------------------------
+# Tile-level bench of the output stage
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "cds_tile_tb"
+files    = ["tests/cds_tile_tb.sv"]
+plusargs = [
+    "+test=burst +tile=2",
+    "+test=burst +tile=5",
+    "+test=backpressure +tile=1 +seed=1",
+    "+test=backpressure +tile=6 +seed=2",
+    "+test=catchup +tile=3 +seed=1",
+    "+test=catchup +tile=4 +seed=2",
+    "+test=reset +tile=7 +seed=1",
+    "+test=reset +tile=0 +seed=2",
+    "+test=random +tile=5 +seed=3",
+]

@@ -34,6 +34,7 @@ step() {
 step top_bench signoff run signoff/galatea_cds.toml --only lock,design,bench --out build/ci/top_bench
 step tile_bench signoff run signoff/cds_tile.toml --only lock,design,bench --out build/ci/tile_bench
 step top_coverage_mutants signoff run signoff/galatea_cds.toml --only coverage,mutants --out build/ci/top_coverage_mutants
+step tile_coverage_mutants signoff run signoff/cds_tile.toml --only coverage,mutants --out build/ci/tile_coverage_mutants
 step model python3 -m pytest -q tests/
 step four_state bash tests/four_state.sh
 step lanes12 bash tests/lanes12.sh

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # lanes12.sh
-# Drain burst of the testbench with 12-lane tiles
+# Testbench runs with 12-lane tiles
 # ============================================================================
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -44,3 +44,22 @@ if [ -z "$figure" ] || ! awk -v value="$figure" 'BEGIN {exit !(value >= 96)}'; t
     exit 1
 fi
 echo "lanes12: BENCH PASS, $figure codes per cycle"
+
+# ----------------------------------------------------------------------------
+# Holds
+# ----------------------------------------------------------------------------
+# Bank stalls, catch-up steps and random traffic reach the upper register
+# and the second entry's move to the head, which the drain burst never does.
+for run in "+test=bank_stall" "+test=unload_gap" "+test=random +seed=1"; do
+    name=$(echo "$run" | tr -c 'a-z0-9\n' '_')
+    status=0
+    # shellcheck disable=SC2086
+    "$out/obj/bench" $run +period_ns=0.941 >"$out/$name.log" 2>&1 || status=$?
+    verdict=$(grep -v -E '^(- |FIGURE |SIGNOFF |$)' "$out/$name.log" | tail -n 1)
+    if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error' "$out/$name.log"; then
+        tail -n 20 "$out/$name.log"
+        echo "lanes12: $run failed (exit $status, last line: $verdict)"
+        exit 1
+    fi
+    echo "lanes12: $run BENCH PASS"
+done
