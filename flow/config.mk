@@ -166,8 +166,11 @@ export ECO_KEEP_OUT           = 0.5
 # Fill
 # ----------------------------------------------------------------------------
 export ROUTED_STAGE           = 6_2_eco
-export FILL_CELLS             = $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
-                                  $(cell)_ASAP7_75t_$(PRIMARY_VT))
+# The filler placer wants fill of every Vt that stands in a row (DPL-0050),
+# so the list holds each flavour's set.
+export FILL_CELLS             = $(foreach vt,$(VT_LIST), \
+                                  $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
+                                    $(cell)_ASAP7_75t_$(vt)))
 
 # ----------------------------------------------------------------------------
 # Final and views
