@@ -18,34 +18,34 @@ The north row is the south row mirrored about the x axis, so one abstract
 serves all eight. The sides given below are those of the block placed
 unrotated (R0), with its southwest corner toward the sensor's clock generator.
 
-The outline of run full-01 is given in the following table. It follows from
+The outline of run full-03 is given in the following table. It follows from
 the tile's cell area (specification, section 7), so it moves with each build,
 and every figure below that depends on it names its run.
 
-==================  ==============================================
-Item                Run full-01
-==================  ==============================================
-die                 458.73 x 172.26 um (79,021 um2)
-tile                103.68 x 42.12 um
+==================  =====================================================
+Item                Run full-03
+==================  =====================================================
+die                 472.554 x 175.500 um (82,933 um2)
+tile                107.136 x 43.740 um
 unload strips       4.0 um, south and north of the tile rows
-spine               80.02 um, between the tile rows
+spine               80.02 um, between the tile rows (y 47.740 to 127.760)
 channels            9.936 um west, 8.064 um between tiles, 9.882 um east
-==================  ==============================================
+==================  =====================================================
 
 The tile instances are placed as the following table gives (DEF origin and
-orientation of run full-01, in um).
+orientation of run full-03, in um).
 
 =========  ========  =======  ===========
 Instance   x         y        Orientation
 =========  ========  =======  ===========
 u_tile0    9.936     4.000    N
-u_tile1    121.680   4.000    N
-u_tile2    233.424   4.000    N
-u_tile3    345.168   4.000    N
-u_tile4    9.936     126.140  FS
-u_tile5    121.680   126.140  FS
-u_tile6    233.424   126.140  FS
-u_tile7    345.168   126.140  FS
+u_tile1    125.136   4.000    N
+u_tile2    240.336   4.000    N
+u_tile3    355.536   4.000    N
+u_tile4    9.936     127.760  FS
+u_tile5    125.136   127.760  FS
+u_tile6    240.336   127.760  FS
+u_tile7    355.536   127.760  FS
 =========  ========  =======  ===========
 
 2 Interfaces and pin sides
@@ -58,36 +58,37 @@ bank write ports, the AHB-Lite slave, ``hclk`` and ``hresetn`` use the east
 edge of the spine. ``clk``, ``rst_n`` and the test ports enter on the west
 edge. Every pin shape reaches 0.2 um into the die.
 
-The pins of run full-01 are given in the following table. Coordinates are in
+The pins of run full-03 are given in the following table. Coordinates are in
 um from the die's lower left corner, and tiles ``T`` and ``T + 4`` share a
 column.
 
 ==============================  ========  ============  =======  ===================
 Pins                            Count     Edge          Layers   Span
 ==============================  ========  ============  =======  ===================
-``unload0_*``, ``unload4_*``    578 each  south, north  M3, M5   x 11.025 to 112.524
-``unload1_*``, ``unload5_*``    578 each  south, north  M3, M5   x 122.769 to 224.268
-``unload2_*``, ``unload6_*``    578 each  south, north  M3, M5   x 234.513 to 336.012
-``unload3_*``, ``unload7_*``    578 each  south, north  M3, M5   x 346.257 to 447.756
-``bank0_*``                     308       east          M4, M6   y 49.936 to 66.828
-``bank1_*``                     308       east          M4, M6   y 66.832 to 83.724
-``bank2_*``                     308       east          M4, M6   y 83.728 to 100.620
-``bank3_*``                     308       east          M4, M6   y 100.624 to 117.516
-``ahb_*``                       86        east          M4, M6   y 117.520 to 122.220
-``hclk``                        1         east          M6       y 122.256
-``hresetn``                     1         east          M4       y 122.316
+``unload0_*``, ``unload4_*``    578 each  south, north  M3, M5   x 11.025 to 115.980
+``unload1_*``, ``unload5_*``    578 each  south, north  M3, M5   x 126.225 to 231.180
+``unload2_*``, ``unload6_*``    578 each  south, north  M3, M5   x 241.425 to 346.380
+``unload3_*``, ``unload7_*``    578 each  south, north  M3, M5   x 356.625 to 461.580
+``bank0_*``                     308       east          M4, M6   y 51.564 to 68.368
+``bank1_*``                     308       east          M4, M6   y 68.460 to 85.264
+``bank2_*``                     308       east          M4, M6   y 85.356 to 102.160
+``bank3_*``                     308       east          M4, M6   y 102.252 to 119.056
+``ahb_*``                       86        east          M4, M6   y 119.148 to 123.792
+``hclk``                        1         east          M4       y 123.852
+``hresetn``                     1         east          M6       y 123.920
 ``clk``                         1         west          M6       y 5.008
 ``rst_n``                       1         west          M4       y 6.012
-``scan_en``                     1         west          M4       y 82.524
-``scan_in[36:0]``               37        west          M4       y 82.620 to 86.076
-``scan_out[36:0]``              37        west          M4       y 86.172 to 89.628
-``test_mode``                   1         west          M4       y 89.724
+``scan_en``                     1         west          M4       y 84.108
+``scan_in[36:0]``               37        west          M4       y 84.204 to 87.660
+``scan_out[36:0]``              37        west          M4       y 87.756 to 91.212
+``test_mode``                   1         west          M4       y 91.308
 ==============================  ========  ============  =======  ===================
 
-The unload pins alternate between M3 and M5 at a mean step of 0.176 um, and
-the east pins take every second track of M4 and M6. The unload counts include
-``unloadT_valid`` and ``unloadT_ready``. The supply pins are described in
-section 6.
+The unload pins alternate between M3 and M5 at a mean step of 0.182 um, and
+the east pins take every second track of M4 and M6, in the order of the
+table. The layers of ``hclk`` and ``hresetn`` follow from that order, so they
+can change with the outline. The unload counts include ``unloadT_valid`` and
+``unloadT_ready``. The supply pins are described in section 6.
 
 3 Clocks
 ========
@@ -115,9 +116,10 @@ TT      344.3 ps                  378.6 ps (34.3 ps after mean)   137.6 ps
 FF      287.5 ps                  317.1 ps (29.6 ps after mean)   109.8 ps
 ======  ========================  ==============================  =================
 
-The latest port register is a bit of bank 3's head (``u_bank3``), at the east
-end of the trunk. A neighbour clocked near the ``clk`` pin edge instead of
-this arrival sees bank writes fail setup and unload captures fail hold.
+In run full-01 the latest port register was a bit of bank 3's head
+(``u_bank3``), at the east end of the trunk. A neighbour clocked near the
+``clk`` pin edge instead of this arrival sees bank writes fail setup and unload
+captures fail hold.
 
 3.2 Fabric clock
 ----------------
@@ -198,11 +200,12 @@ leaves inside the block is given in the specification, section 9.1.
 --------------------------------
 
 The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are the
-M9 straps of its grid, 1.6 um wide, running the full die height, 42 of
-``VDD`` and 43 of ``VSS`` with one strap of each net every 10.8 um. The DEF
-also carries small pin shapes where the M1 and M2 rails and the M8 straps meet
-the west and east die edges. The bumps land on the M9 straps, and no signal of
-the block uses M8 or M9.
+M9 straps of its grid, 1.6 um wide and running from y 0.261 to 175.239 um. In
+run full-03 there are 87 of each net, with one strap of each net every 5.4 um,
+the first ``VSS`` strap centred at x 2.0 um and the first ``VDD`` strap at
+x 4.7 um. The DEF also carries small pin shapes where the M1 and M2 rails and
+the M8 straps meet the west and east die edges. The bumps land on the M9
+straps, and no signal of the block uses M8 or M9.
 
 The drain-burst power of the bench's workload (``+test=workload``) at the TT
 corner is given in the following table for run full-01.
@@ -215,13 +218,14 @@ eight tiles, 6.41 mW each   51.28 mW    64.10 mW
 the top's own cells         21.66 mW    27.07 mW
 ==========================  ==========  ==============
 
-At the 0.7 V of the TT corner the block draws 104 mA in the drain burst. The
-grid, the bump map and the static drop of every tile instance are given in
-the power grid and bump notes. In run full-01 every tile instance and the top's
-own cells stay within 3% of the supply at 1.25 times this power (worst
-u_tile7 at 1.28% and the top's cells at 2.24%, both on ``VSS``). The top's own
-share of that budget (1.4% at the drain-burst power) is missed, as section 9
-gives.
+At the 0.7 V of the TT corner the block drew 104 mA in the drain burst of run
+full-01. The grid, the bump map and the static drop of every tile instance are
+given in the power grid and bump notes. In run full-01 every tile instance and
+the top's own cells stayed within 3% of the supply at 1.25 times this power
+(worst u_tile7 at 1.28% and the top's cells at 2.24%, both on ``VSS``), and
+the top's own share of that budget (1.4% at the drain-burst power) was missed.
+The top's grid pitches were halved for run full-03 (power grid and bump notes,
+section 1.2).
 
 7 Scan
 ======
@@ -229,86 +233,122 @@ gives.
 Full scan uses chains by clock domain, stitched by placement. Bit ``4t + c``
 of ``scan_in`` and ``scan_out`` is chain ``c`` of tile ``t``, bits 35 to 32
 are the top's chains on ``clk`` and bit 36 is its chain on ``hclk``. The chains
-of run full-01 are given in the following table.
+of run full-03, as the stitch stage of each level reports them, are given in
+the following table.
 
-=============  =====  ======  ======================  =========
-Chains         Clock  Count   Flops in each           Inverting
-=============  =====  ======  ======================  =========
-0 to 31        clk    32      620                     no
-32 to 34       clk    3       1,296                   no
-35             clk    1       1,297                   yes
-36             hclk   1       294                     no
-=============  =====  ======  ======================  =========
+=====================  =====  ======  =============  =========
+Chains                 Clock  Count   Flops in each  Inverting
+=====================  =====  ======  =============  =========
+0 to 30, even          clk    16      693            yes
+1 to 31, odd           clk    16      694            no
+32 to 34               clk    3       1,296          no
+35                     clk    1       1,297          yes
+36                     hclk   1       294            no
+=====================  =====  ======  =============  =========
 
-Chain 35 shifts its data out inverted. In shift mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 10 ns from the tester. Every clock
-gate then passes the clock through its test input and the reset synchronizer
-is bypassed. In functional mode both pins must be held at 0.
+The scan flop has only a QN output, so the data inverts at every flop and a
+chain with an odd number of flops shifts its data out inverted. In shift mode
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns from the
+tester. Every clock gate then passes the clock through its test input and the
+reset synchronizer is bypassed. In functional mode both pins must be held
+at 0.
 
 A shift simulation through every chain of both levels on the final databases
-(``tests/scan_shift.sh``, run full-01) passed 37 chains in 3,018 shift cycles
-with no mismatch. No test patterns are delivered.
+(``tests/scan_shift.sh``, run full-01, with 620 flops in each tile chain)
+passed 37 chains in 3,018 shift cycles with no mismatch. No test patterns are
+delivered.
 
 8 Hand-off views
 ================
 
-``make handoff`` collects the views in ``build/handoff``, one folder for each
-level. The views of run full-01 are given in the following table.
+``make handoff`` empties ``build/handoff`` and collects the views of the build
+in it, one folder for each level. The views are given in the following table.
 
-========  ======================================  ======================================  ===========
-View      Tile (``cds_tile/``)                    Top (``galatea_cds/``)                  Corners
-========  ======================================  ======================================  ===========
-GDS       ``cds_tile.gds``                        ``galatea_cds.gds``, with the tiles     --
-                                                  and the kit cells
-LEF       ``cds_tile.lef``                        not in run full-01                      --
-Liberty   ``cds_tile_SS.lib``, ``_TT``, ``_FF``   not in run full-01                      SS, TT, FF
-netlist   ``cds_tile.v``                          ``galatea_cds.v``, the tiles as         --
-                                                  instances of ``cds_tile``
-SPEF      ``cds_tile_SS.spef``, ``_TT``, ``_FF``  ``6_final_SS.spef``, ``_TT``, ``_FF``   SS, TT, FF
-SDC       ``cds_tile.func.sdc``, ``.shift.sdc``   ``galatea_cds.func.sdc``,               func, shift
-                                                  ``.shift.sdc``
-========  ======================================  ======================================  ===========
+========  ======================================  ==========================================  ===========
+View      Tile (``cds_tile/``)                    Top (``galatea_cds/``)                      Corners
+========  ======================================  ==========================================  ===========
+GDS       ``cds_tile.gds``                        ``galatea_cds.gds``, with the tiles and     --
+                                                  the kit cells
+LEF       ``cds_tile.lef``                        ``galatea_cds.lef``                         --
+Liberty   ``cds_tile_SS.lib``, ``_TT``, ``_FF``   ``galatea_cds_SS.lib``, ``_TT``, ``_FF``,   SS, TT, FF
+                                                  setup timing only
+netlist   ``cds_tile.v``                          ``galatea_cds.v``, the tiles as instances   --
+                                                  of ``cds_tile``
+SPEF      ``cds_tile_SS.spef``, ``_TT``, ``_FF``  ``galatea_cds_SS.spef``, ``_TT``, ``_FF``   SS, TT, FF
+SDC       ``cds_tile.func.sdc``, ``.shift.sdc``   ``galatea_cds.func.SS.sdc``,                func, shift
+                                                  ``.func.TT.sdc``, ``.func.FF.sdc``,
+                                                  ``.shift.SS.sdc``, ``.shift.TT.sdc``,
+                                                  ``.shift.FF.sdc``
+========  ======================================  ==========================================  ===========
 
 The Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at
 0.77 V and 0 C. The kit's extraction rules hold one RC model, so the three SPEF
 files of a level come from one extraction and differ only in their names and
 dates. The netlists leave out the physical-only cells (taps and fillers).
 
-The SDCs take the mean register arrival from ``at_mean_arrival``, which they
-read from the sign-off's ``sdc.tcl``, so they run only where that file is
-installed. Stand-alone SDCs with the arrivals written out, and the top's LEF
-and Liberty, were not in the hand-off of run full-01. The tile's views are
-described in the tile abstract notes.
+The top's LEF and Liberty are written from its final database by the same view
+step as the tile's (tile abstract notes), the LEF in a session of its own and
+each Liberty file in a session that holds its corner and the tile's view of
+that corner. The top's Liberty serves setup timing only, because the model
+keeps only the longest clock-to-output paths. Hold at the block's ports must be
+timed on the netlist with the SPEF of the corner and the tile's views. Both
+clock pins of the top's model have no driving cell and an ideal edge.
+
+The tile's SDCs take the mean register arrival from ``at_mean_arrival``, which
+they read from the sign-off's ``sdc.tcl``, so they run only where that file is
+installed. The top's SDCs in the hand-off are stand-alone instead, one for each
+mode and corner, written by ``flow/scripts/handoff_sdc.py`` from
+``constraints/galatea_cds.func.sdc`` and ``.shift.sdc``. Each gives the
+insertion and spread of ``clk`` and ``hclk`` at its corner as numbers and
+counts every port budget from them, setup from the late arrival and hold from
+the early one. The numbers are the table in that script, which holds the
+figures of run full-01 (section 3.1). ``make handoff-sdc-figures`` prints them
+for the top as built, and ``make check-handoff-sdc`` requires the stand-alone
+SDCs to give the top's sign-off slacks at registers and output ports at every
+mode and corner.
 
 9 Open and unchecked items
 ==========================
 
-Each item below was open or left unchecked at run full-01. The first four
-stand in ``signoff/pending``.
+The sign-off of run full-01 missed on the four items of the following table.
+Each now has a change in the flow (design review, items C1 and C4 to C6), and
+``signoff/pending`` is empty, so the sign-off of run full-03 judges them again.
+
+==============================  ==========================================  ==========================================
+Item                            Run full-01                                 Change in the flow
+==============================  ==========================================  ==========================================
+static drop of the top's own    1.79% on ``VSS`` at a spine clock buffer    the top's M7 straps and M8 and M9 mesh
+cells                           and 1.59% on ``VDD`` at the east-edge       every 5.4 um instead of 10.8 um (power
+                                port buffers, against the top's share of    grid and bump notes, section 1.2)
+                                1.4%. The 3% at 1.25 times the power was
+                                met at every instance and cell.
+clock slew at TT                60.10 ps against 60 ps at one ``hclk``      leaf nets of ``hclk`` held to a sink span
+                                register, whose leaf net spanned 92 um      of 40 um after the tree is built
+                                                                            (``flow/scripts/leaf_span.tcl``)
+data slew at SS                 0.3255 ns against 0.32 ns at the inverter   slew repaired at placement with 20% of
+                                that drives ``cfg_offset[59]`` across the   margin, and on extracted wires with 10%
+                                spine                                       in the ECO stage of both levels
+flat timing across the levels   setup -2.8 ps at SS from tile 2's           the tile's timing views written with the
+                                ``out_valid`` into bank 2's head, 6.5 ps    top's clock edge at its ``clk`` pin
+                                worse than the top's sign-off on the        (``TILE_CLOCK_SLEW``) and the SPEF read
+                                tile's Liberty view                         again before the model is written
+==============================  ==========================================  ==========================================
+
+The items of the following table are left open or unchecked by the flow.
 
 =======================================  ===========================================================
 Item                                     Figure and reason
 =======================================  ===========================================================
-static drop of the top's own cells       1.79% on ``VSS`` at a spine clock buffer and 1.59% on
-                                         ``VDD`` at the east-edge port buffers, against the top's
-                                         share of 1.4%. The requirement of 3% at 1.25 times the
-                                         power is met at every instance and cell.
-clock slew at TT                         60.10 ps against 60 ps at one ``hclk`` register, whose leaf
-                                         net spans 92 um. The ``hclk`` tree needs a smaller cluster
-                                         diameter.
-data slew at SS                          0.3255 ns against 0.32 ns at the inverter that drives
-                                         ``cfg_offset[59]`` across the spine
-flat timing across the levels            setup -2.8 ps at SS from tile 2's ``out_valid`` into bank
-                                         2's head, 6.5 ps worse than the top's sign-off on the
-                                         tile's Liberty view
-DRC coverage                             the sign-off's deck ran on 166 of the die's 828 windows, as
-                                         the command draws them
+DRC coverage                             the sign-off's deck ran on 166 of the die's 828 windows in
+                                         run full-01, as the command draws them
 antenna                                  not checked, because the kit has no antenna rules
 current density                          not judged. The sign-off writes the current of every grid
                                          segment but sets no limit.
 corner spread of the parasitics          not covered, because the three SPEF files of a level come
                                          from one extraction
-top LEF, Liberty and stand-alone SDCs    not in the hand-off of run full-01
-output stage                             one 288-bit word with ``LANES`` = 24 where the requirements
-                                         name a two-entry stage (specification, section 3.1)
+clock figures of the stand-alone SDCs    those of run full-01 (section 8). ``make signoff`` does not
+                                         run ``make check-handoff-sdc``, which compares them with the
+                                         built top.
+hold of the top's timing model           none, because the model keeps only the longest
+                                         clock-to-output paths (section 8)
 =======================================  ===========================================================

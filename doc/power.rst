@@ -24,7 +24,7 @@ the top the two nets alternate at half the pitch.
 --------
 
 The tile's grid is given in the following table, with the sizes that its
-floorplan reports (``reports/2_floorplan_pdn.txt``, run full-01). Sizes are in
+floorplan reports (``reports/2_floorplan_pdn.txt``, run full-03). Sizes are in
 um.
 
 =========  ==========  ======  ========  =========  ===============================================
@@ -35,56 +35,73 @@ M5         vertical    0.12    0.072     2.688      narrowest wide width of M5, 
                                                     bus and the rotation wiring need the layer. The
                                                     pitch is 2.7 um fitted to the core width, since
                                                     most of the drop lies along the M2 rails.
-M6         horizontal  0.16    0.096     5.12       narrowest wide width of M6, for the same wiring.
+M6         horizontal  0.16    0.096     5.312      narrowest wide width of M6, for the same wiring.
                                                     The pitch is 5.4 um fitted to the core height.
-M7         vertical    0.544   0.128     5.376      widest width, because M7 carries only power in
-                                                    the tile. These 19 straps of each net are the
+M7         vertical    0.544   0.128     5.312      widest width, because M7 carries only power in
+                                                    the tile. The pitch is 5.4 um fitted to the core
+                                                    width. These 20 straps of each net are the
                                                     tile's supply pins.
 =========  ==========  ======  ========  =========  ===============================================
 
 The spacing is the gap between a VDD strap and the VSS strap beside it. The
 static estimate recorded in the tile's grid script (SS, half of all nets
 toggling) gave 0.5% of drop on VDD with these pitches, against 1.2% with M5
-straps every 5.4 um and M7 straps every 10.8 um. The sign-off of run full-01 gave 0.18% on VSS and 0.16% on VDD
-on the bench's workload, against the tile's share of 1.0%.
+straps every 5.4 um and M7 straps every 10.8 um. The sign-off of run full-01,
+on the tile with one output entry, gave 0.18% on VSS and 0.16% on VDD on the
+bench's workload, against the tile's share of 1.0%.
 
 1.2 Top
 -------
 
 The top's grid is given in the following table, with the make variable behind
 each size. Sizes are in um, and the offsets are the centre lines of the first
-strap of each net in the floorplan database of run full-01.
+strap of each net in the floorplan database of run full-03.
 
 ======  ==========  ======  =======  =====  ============  ====================  ===================================
 Layer   Direction   Width   Spacing  Pitch  First VSS,    Setting               Reason
                                             VDD
 ======  ==========  ======  =======  =====  ============  ====================  ===================================
 M1, M2  horizontal  0.018   --       0.54   --            ``pdn.tcl``           rails on the top's rows
-M7      vertical    0.544   4.856    10.8   x 1.0, 6.4    ``TOP_M7_WIDTH``,     the tile's M7 width. The straps
+M7      vertical    0.544   2.156    5.4    x 1.0, 3.7    ``TOP_M7_WIDTH``,     the tile's M7 width. The straps
                                                           ``TOP_M7_PITCH``      stop at the tiles' halos, because
                                                                                 the tiles' own M7 straps are their
                                                                                 pins.
-M8      horizontal  1.6     3.8      10.8   y 2.27, 7.67  ``TOP_MESH_WIDTH``,   the deck limits M8 and M9 to 2 um
+M8      horizontal  1.6     1.1      5.4    y 2.27, 4.97  ``TOP_MESH_WIDTH``,   the deck limits M8 and M9 to 2 um
                                                           ``TOP_MESH_PITCH``    of width. At this pitch a 16 um
                                                                                 bump footprint holds the whole
-                                                                                width of at least one M9 strap of
+                                                                                width of at least two M9 straps of
                                                                                 each net (16 - 1.6 = 14.4 um).
-M9      vertical    1.6     3.8      10.8   x 2.0, 7.4    ``TOP_MESH_WIDTH``,   as M8. The 43 VSS and 42 VDD
-                                                          ``TOP_MESH_PITCH``    straps run the full die height and
-                                                                                are the block's supply pins.
+M9      vertical    1.6     1.1      5.4    x 2.0, 4.7    ``TOP_MESH_WIDTH``,   as M8. The 87 VSS and 87 VDD
+                                                          ``TOP_MESH_PITCH``    straps run from y 0.261 to
+                                                                                175.239 and are the block's supply
+                                                                                pins.
 ======  ==========  ======  =======  =====  ============  ====================  ===================================
 
-The M7 straps of the top cover the spine (y 47.2 to 125.0 um) and the unload
-strips up to the tiles' halos. Six of them run the full die height in the
-channels, at x 1.0 (VSS) and 6.4 (VDD) in the west channel, 119.8 (VSS),
-227.8 (VSS) and 341.2 (VDD) between the tiles, and 454.6 (VSS) in the east
-channel. The M8 mesh crosses every tile and meets each of the tile's M7 pins
-of its net through a via array.
+The 32 M8 straps of each net cross the whole die width, over every tile, and
+meet each of the tile's M7 pins of their net through a via array.
+The M7 straps of the top cover the spine (y 48.8 to 126.7 um) and the unload
+strips up to the tiles' halos. The 13 M7 straps of the following table run the
+full die height in the channels (x of the centre line, in um).
 
-The flow states no reason for the pitch of the top's M7 straps, which equals
-the mesh pitch. The top's rails therefore meet a strap of each net every
-10.8 um, where the tile's rails meet one every 2.688 um. The top's worst drops
-lie in the spine and at the east-edge port buffers (section 3).
+=================  ==============  ==============
+Channel            VSS             VDD
+=================  ==============  ==============
+west               1.0, 6.4        3.7
+tiles 0 and 1      119.8           122.5
+tiles 1 and 2      233.2, 238.6    235.9
+tiles 2 and 3      352.0           349.3
+east               465.4, 470.8    468.1
+=================  ==============  ==============
+
+The M7 and mesh pitches were 10.8 um in run full-01, whose top dropped 1.79% on
+VSS against its 1.4% share. Solved on that run's database with the sign-off's
+cell powers, an ideal M8 and M9 mesh took 0.93 points off that figure and ideal
+M2-to-M7 stacks 0.82, so each part of the grid held about half of the drop.
+Halving both pitches gave 0.59% on VSS and 0.61% on VDD on the same database
+(run record ir-01). Global routing used 0.8% of M7, and M8 and M9 carry power
+only, so the denser straps cost no signal tracks. The top's rails now meet a
+strap of each net every 5.4 um, where the tile's rails meet one every
+2.688 um.
 
 1.3 Cuts
 --------
@@ -118,17 +135,17 @@ straps. No pad is drawn, because M8 and M9 allow at most 2 um of width, so the
 bump's connection is the M9 straps under its footprint.
 
 The array is as large as fits with every footprint on the die. For the die of
-run full-01::
+run full-03::
 
-    columns = floor((458.73 - 16) / 50) + 1 = 9
-    rows    = floor((172.26 - 16) / 50) + 1 = 4
-    x_A1    = 458.73 - 16 / 2 - 8 * 50    = 50.73 um
-    y_A1    = (172.26 - 3 * 50) / 2       = 11.13 um
+    columns = floor((472.554 - 16) / 50) + 1 = 10
+    rows    = floor((175.500 - 16) / 50) + 1 = 4
+    x_A1    = 472.554 - 16 / 2 - 9 * 50     = 14.554 um
+    y_A1    = (175.500 - 3 * 50) / 2        = 12.75 um
 
-The rows are centred. The footprints of the last column reach the east edge,
-where the bank ports and the 1,320 east-edge port buffers draw the densest
-current. Centred columns would leave those buffers 29 um from the last
-column.
+This gives 40 bumps, 20 of each net. The rows are centred. The footprints of
+the last column reach the east edge, where the bank ports and the 1,320
+east-edge port buffers draw the densest current. On the die of run full-01,
+centred columns would have left those buffers 29 um from the last column.
 
 2.2 Generator
 -------------
@@ -159,7 +176,7 @@ The table below is written by ``flow/checks/bump_table.py``
 stops when the number of points that the map gives a bump differs from the
 sources under its footprint, so the table also shows that both outputs of the
 generator come from one run. A bump with two straps of its net under its
-footprint has 8 points.
+footprint has 8 points, and one with three has 12.
 
 .. include:: tables/bump_map.rst
 
@@ -188,7 +205,7 @@ plus the tile's own worst drop on the same net. The sum adds two worst cases
 that lie at different places.
 
 The worst point of a tile row is the tile's worst cell, placed into the die
-by the instance's origin and orientation. It is the tile's clock root buffer
+by the instance's origin and orientation. It was the tile's clock root buffer
 (``clkbuf_0_clk_regs``) on both nets in run full-01.
 
 3.3 Results
@@ -197,15 +214,19 @@ by the instance's origin and orientation. It is the tile's clock root buffer
 The table below is written by ``flow/checks/ir_table.py``
 (``make ir-table IR_TABLE_RUN=full-01``, with ``TOP_SIGNOFF``,
 ``TILE_SIGNOFF`` and ``IR_TABLE_DEF`` naming the run's sign-off folders and
-the top's DEF). Top mV is the top's drop at the instance, Tile mV the tile's
-own worst drop, and the percentages are of the supply.
+the top's DEF). It holds the results of run full-01, on the die of that run
+and the top's grid at 10.8 um pitches. Top mV is the top's drop at the
+instance, Tile mV the tile's own worst drop, and the percentages are of the
+supply.
 
 .. include:: tables/ir_drop.rst
 
-Every tile instance and the top's own cells stay within 3% at 1.25 times the
-power. The top's own cells exceed the top's share of 1.4% at the drain-burst
-power, with 1.79% on VSS at a clock buffer in the spine and 1.59% on VDD at an
-output buffer on the east edge. That miss stands in ``signoff/pending``.
+In run full-01 every tile instance and the top's own cells stayed within 3% at
+1.25 times the power. The top's own cells exceeded the top's share of 1.4% at
+the drain-burst power, with 1.79% on VSS at a clock buffer in the spine and
+1.59% on VDD at an output buffer on the east edge. The grid pitches were halved
+for that reason (section 1.2), and the sign-off of run full-03 judges the drop
+again.
 
 The script stops when an input is missing or a line of the results cannot be
 read, and ends in failure when a row exceeds the limit.

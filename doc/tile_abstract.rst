@@ -17,12 +17,13 @@ and a timing model at each corner (``cds_tile_SS.lib``, ``cds_tile_TT.lib``,
 database with ``flow/scripts/views.tcl``, the abstract in a session of its own
 and each model in a session that holds its corner alone. The netlist, the
 functional SDC and the SPEF of each corner are copied beside them. The figures
-below are those of the views of run full-01.
+below are those of the views of run full-03, the tile with the two-entry output
+stage.
 
-The top's sign-off of run full-01 compared the views with the layout and with
-each other. It found no difference between the LEF and the one that the layout
-was made with, and no difference in pins or directions between the LEF, the
-three Liberty files and the RTL.
+The top's sign-off of run full-01 compared the views of that run with the
+layout and with each other. It found no difference between the LEF and the one
+that the layout was made with, and no difference in pins or directions between
+the LEF, the three Liberty files and the RTL.
 
 2 Abstract
 ==========
@@ -37,10 +38,10 @@ contents are given in the following table.
 Item               Value
 =================  ================================================================
 class              ``BLOCK``, ``FOREIGN cds_tile 0 0``
-size               the tile outline of run full-01 (integration notes, section 1)
+size               107.136 x 43.740 um, the tile outline of run full-03
 signal pins        951, of which 634 inputs and 317 outputs
-supply pins        ``VDD`` and ``VSS``, ``INOUT``, 19 M7 straps each
-obstructions       M1 to M7 and the implant layers LVTN and LVTP
+supply pins        ``VDD`` and ``VSS``, ``INOUT``, 20 M7 straps each
+obstructions       M1 to M7 and the implant layers LVTN, LVTP, SLVTN and SLVTP
 =================  ================================================================
 
 2.2 Pins
@@ -52,15 +53,15 @@ gives in the tile's own frame. Coordinates are in um.
 =============  ==============================================  =====  ============  ==================  ==========
 Edge           Pins                                            Count  Layers        Span                Mean step
 =============  ==============================================  =====  ============  ==================  ==========
-south          ``unload_data[575:0]``, ``unload_valid``,       578    M3 289,       x 1.089 to 102.588  0.176
+south          ``unload_data[575:0]``, ``unload_valid``,       578    M3 289,       x 1.089 to 106.044  0.182
 (unload)       ``unload_ready``                                       M5 289
-north          ``clk``, ``rst_n``, ``tile_index``, ``hold``,   373    M3 187,       x 1.125 to 102.537  0.273
+north          ``clk``, ``rst_n``, ``tile_index``, ``hold``,   373    M3 187,       x 1.125 to 105.993  0.282
 (spine)        ``frame_start``, ``cfg_*``, ``out_*``,                 M5 186
                ``miss``, ``idle``, ``scan_*``, ``test_mode``
 =============  ==============================================  =====  ============  ==================  ==========
 
 Each signal pin is a rectangle on the edge, 0.2 um deep and as wide as its
-layer's wire (0.018 um on M3, 0.024 um on M5). ``clk`` is on M3 at x 49.113.
+layer's wire (0.018 um on M3, 0.024 um on M5). ``clk`` is on M3 at x 50.733.
 In the north row, placed mirrored (DEF orientation FS), the south edge faces
 the die's north edge, so the unload pins face the latch array in both rows.
 
@@ -69,20 +70,22 @@ The supply pins are given in the following table.
 =======  =====  ======  ==============  =====================  ============
 Pin      Layer  Straps  Width           First strap (x)        Pitch
 =======  =====  ======  ==============  =====================  ============
-``VSS``  M7     19      0.544 um        1.504 to 2.048 um      5.376 um
-``VDD``  M7     19      0.544 um        2.176 to 2.720 um      5.376 um
+``VSS``  M7     20      0.544 um        1.488 to 2.032 um      5.312 um
+``VDD``  M7     20      0.544 um        2.160 to 2.704 um      5.312 um
 =======  =====  ======  ==============  =====================  ============
 
-Every strap runs from y 0.531 to 41.589 um. The top's M8 straps cross them and
+Every strap runs from y 0.531 to 43.209 um. The top's M8 straps cross them and
 connect through via arrays (power grid and bump notes, section 1.3).
 
 2.3 Obstructions
 ----------------
 
 Each obstructed layer carries one rectangle over the core width (x 0.432 to
-103.248 um) and the whole height. M7 is obstructed with the rest, so the top
+106.704 um) and the whole height. M7 is obstructed with the rest, so the top
 routes no signal over a tile and reaches the supply pins from M8 alone. M8 and
-M9 are free for the top's mesh.
+M9 are free for the top's mesh. SLVTN and SLVTP are obstructed because setup
+repair swaps cells on failing paths to SLVT, and the final database of run
+full-03 holds 397 SLVT cells besides fillers and decaps.
 
 3 Timing models
 ===============
@@ -96,29 +99,39 @@ the corner's SPEF. The following conditions hold in every model.
 
 * Each input except ``clk`` is driven by ``BUFx2_ASAP7_75t_L``, so its setup
   and hold are single values at that driver's transition.
-* ``clk`` has an ideal drive, because the top drives the pin from its own
+* ``clk`` has no driving cell, because the top drives the pin from its own
   tree and the SDC's driving cell must stay out of every arc. The view step
   stops when restoring that cell does not delay the clock.
+* ``clk`` gets the edge that the top's tree presents at the pin, as an input
+  transition of 46.7 ps at SS, 39.9 ps at TT and 37.1 ps at FF
+  (``TILE_CLOCK_SLEW`` in ``flow/config.mk``, the slowest of the eight pins on
+  the routed top of run full-01). An ideal edge made the tile's first clock
+  buffer 13 ps fast at SS against flat timing.
+* The SPEF is read again just before the model is written. The SDC's clock
+  arrival query leaves each output net reduced with the SDC's load, which
+  ``write_timing_model`` keeps after it takes the loads off, so without the
+  second read every output arc would count that load twice.
 * Each output arc is a table over 7 loads from 1.44 to 92.16 fF, a range that
   covers the SDC's 3 fF load.
 * ``scan_en`` and ``test_mode`` are 0 by case analysis.
 * Every arc is related to the rising edge of ``clk`` at the tile pin. The
   model holds the tile's own clock tree as its clock tree path, so the top
   adds only its own insertion up to the pin.
-* The area is the tile's cell area, 2,438.7 um2, not its outline.
+* The area is the tile's cell area, 2,639.3 um2, not its outline.
 
 The corners and the clock insertion of each model are given in the following
-table (run full-01). The minimum and maximum are the model's rise values from
-the ``clk`` pin to the registers, and the mean is the one that the view step
-reports.
+table (run full-03). The minimum and maximum are the model's clock tree path
+values from the ``clk`` pin to the registers, for a rising and a falling edge
+at the pin. The mean is the one that the view step reports, with the clock
+edge above, and again with the SDC's driving cell put back on ``clk``.
 
 ======  ===================  ===================  ===================  ============  ==============
 Corner  Conditions           Min, rise and fall   Max, rise and fall   Mean in the   Mean with the
                                                                        model         BUFx2 driver
 ======  ===================  ===================  ===================  ============  ==============
-SS      0.63 V, 100 C        158.7, 174.7 ps      191.1, 215.6 ps      176.9 ps      197.2 ps
-TT      0.70 V, 25 C         117.7, 123.9 ps      143.1, 152.7 ps      131.3 ps      144.8 ps
-FF      0.77 V, 0 C          94.3, 96.3 ps        115.8, 119.7 ps      105.3 ps      114.8 ps
+SS      0.63 V, 100 C        172.5, 191.0 ps      205.0, 233.6 ps      191.0 ps      199.9 ps
+TT      0.70 V, 25 C         128.8, 138.1 ps      155.1, 169.3 ps      142.1 ps      146.7 ps
+FF      0.77 V, 0 C          103.5, 108.4 ps      127.0, 134.1 ps      113.6 ps      116.2 ps
 ======  ===================  ===================  ===================  ============  ==============
 
 The port budgets of the tile's SDC constrain the tile's own sign-off and do not
@@ -149,8 +162,9 @@ input transition               setup and hold are single values at the transitio
                                driver. A slower edge from the top is not modelled.
 internal paths                 register-to-register paths inside the tile are closed by the
                                tile's own sign-off, and are seen across the levels only by the
-                               project's flat timing script. In run full-01 it found one path
-                               6.5 ps worse than the top's sign-off on these models.
+                               project's flat timing script. In run full-01, on models written
+                               with an ideal clock edge and without the second SPEF read, it
+                               found one path 6.5 ps worse than the top's sign-off on them.
 shift mode                     no model of shift mode. No arc reaches ``scan_en`` or
                                ``test_mode``, and the tile's own sign-off times its shift mode.
 =============================  ==================================================================
