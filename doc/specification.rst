@@ -781,18 +781,20 @@ spine-side pins on the other, so the data flows across the short side toward
 the spine and the rotation network spreads along the long side. The floorplan
 step (``make tile-floorplan``) computes the outline from the synthesized cell
 area with every flop counted as its scan twin (SDFHx1), the starting
-utilization ``u0`` = 52% and the aspect ratio ``a`` = 2.5. The die is rounded
-up to steps of 0.432 um by 0.54 um around core margins of 0.432 um and
-0.54 um. The figures of commit c26b79a are::
+utilization ``u0`` = 52% and the aspect ratio ``a`` = 2.5. Around core margins
+of 0.432 um and 0.54 um, the die height goes to the nearest step of 0.54 um and
+the width, from the area target at that height, to the nearest step of
+0.432 um. The figures of run full-03 (the two-entry output stage, commit
+a4ae9d4 and later) are::
 
-    A_cells = 15,222 cells, 2,480 flops as SDFHx1         = 2,186.1 um2
-    A_core  = A_cells / u0       = 2,186.1 / 0.52          = 4,204.1 um2
-    h_core  = sqrt(A_core / a)   = sqrt(4,204.1 / 2.5)     = 41.01 um
-    w_core  = A_core / h_core    = 4,204.1 / 41.01         = 102.52 um
-    w_die   = w_core + 2 * 0.432 = 103.38 um  -> 103.680 um (240 steps)
-    h_die   = h_core + 2 * 0.54  = 42.09 um   -> 42.120 um  (78 steps)
-    core    = 102.816 x 41.040 um = 4,219.6 um2  (152 rows of 0.27 um)
-    u       = 2,186.1 / 4,219.6  = 51.8%, aspect 2.462
+    A_cells = 16,236 cells, 2,774 flops as SDFHx1         = 2,359.7 um2
+    A_core  = A_cells / u0       = 2,359.7 / 0.52          = 4,537.9 um2
+    h_core  = sqrt(A_core / a)   = sqrt(4,537.9 / 2.5)     = 42.60 um
+    h_die   = h_core + 2 * 0.54  = 43.68 um   -> 43.740 um  (81 steps)
+    w_core  = A_core / 42.66                               = 106.37 um
+    w_die   = w_core + 2 * 0.432 = 107.24 um  -> 107.136 um (248 steps)
+    core    = 106.272 x 42.660 um = 4,533.6 um2  (158 rows of 0.27 um)
+    u       = 2,359.7 / 4,533.6  = 52.0%, aspect 2.491
 
 The placed tile of run tile-02 holds 14,452 cells and 612 taps. At commit
 c26b79a it holds 14,663 cells and 612 taps at 51.1%
@@ -860,9 +862,9 @@ The die follows from the tile outline and the planned channels, rounded up to
 whole sites (0.054 um) and rows (0.27 um)::
 
     W_die = c_west + 4 * w_tile + 3 * c_tile + c_east
-          = 10 + 414.72 + 24 + 10        = 458.72 um  -> 458.73 um  (8,495 sites)
+          = 10 + 428.544 + 24 + 10       = 472.544 um -> 472.554 um (8,751 sites)
     H_die = 2 * s_unload + 2 * h_tile + h_spine
-          = 8 + 84.24 + 80               = 172.24 um  -> 172.26 um  (638 rows)
+          = 8 + 87.48 + 80               = 175.48 um  -> 175.500 um (650 rows)
 
 7.3 Pins
 --------
@@ -902,8 +904,8 @@ Layer  Tile                                          Top
 =====  ============================================  ==============================
 M1/M2  rails of 0.018 um on every row (0.54 um)      rails on the top's rows
 M5     straps of 0.12 um every 2.688 um              none
-M6     straps of 0.16 um every 5.12 um               none
-M7     straps of 0.544 um every 5.376 um, which      straps of 0.544 um every
+M6     straps of 0.16 um every 5.312 um              none
+M7     straps of 0.544 um every 5.312 um, which      straps of 0.544 um every
        are the tile's power pins                     5.4 um outside the tiles'
                                                      halos (spine, strips, channels)
 M8/M9  none                                          mesh of 1.6 um every 5.4 um

@@ -54,8 +54,8 @@ vertical = top_layer.getDirection() == "VERTICAL"
 # ----------------------------------------------------------------------------
 # Bump array
 # ----------------------------------------------------------------------------
-# As many bumps as fit with the whole footprint on the die: 9 columns by 4
-# rows on the 458.73 x 172.26 um die. The rows are centred. The columns end
+# As many bumps as fit with the whole footprint on the die: 10 columns by 4
+# rows on the 472.554 x 175.500 um die. The rows are centred. The columns end
 # one half footprint from the east edge, where the bank ports and the
 # 1,320 east-edge port buffers draw the densest current; centred, they left
 # those buffers 29 um from the last column and 1.5% of drop on VDD.
