@@ -167,19 +167,31 @@ global_route -end_incremental -allow_congestion -verbose
 # runs again, at most three times.
 if {[llength $reroute] > 0} {
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {route_details $report_dir/6_2_eco_drc.rpt} markers]} {
+        utl::teeStringBegin
+        set failed [catch {route_details $report_dir/6_2_eco_drc.rpt} markers]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
             break
         }
-        if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $markers -> pin_name]} {
+        if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
             error $markers
         }
-        set pin_net [[[get_pins $pin_name] net] name]
-        puts "route again after DRT-1231 at $pin_name: net $pin_net loses its wires"
-        set wire [[$block findNet $pin_net] getWire]
+        set separator [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 at $pin_name, whose instance is not in the database"
+        }
+        set pin_net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+        puts "route again after DRT-1231 at $pin_name: net [$pin_net getName] loses its wires"
+        set wire [$pin_net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        lappend reroute $pin_net
+        lappend reroute [$pin_net getName]
     }
 } else {
     file copy -force $report_dir/6_2_route_drc.rpt $report_dir/6_2_eco_drc.rpt
