@@ -45,11 +45,15 @@ export TOP_PIN_DEPTH     = 0.2
 # ----------------------------------------------------------------------------
 # At 10.8 um pitches the top dropped 1.79% on VSS (run full-01). Solved
 # with the sign-off's cell powers, an ideal M8 and M9 mesh took 0.93 points
-# off that figure and ideal M2-to-M7 stacks 0.82. Halving both pitches gave
-# 0.59% on VSS and 0.61% on VDD. Global routing used 0.8% of M7, and the
-# mesh layers carry power only, so the denser straps cost no signal tracks.
+# off that figure and ideal M2-to-M7 stacks 0.82. The mesh at 5.4 um alone
+# gave 1.23% on VSS and 1.19% on VDD, and with M7 at 5.4 um too 0.59% and
+# 0.61%. M7 stays at 10.8 um: each M7 strap drops a stack with pads on M3
+# to M6 onto every rail of its net, and at 5.4 um those stacks left 16
+# signal-to-supply markers in the spine after detailed routing (run
+# full-02, 3 in run full-01) and 87 at the 13th pass of run full-03. The
+# mesh layers carry power only, so the denser mesh costs no signal track.
 export TOP_M7_WIDTH      = 0.544
-export TOP_M7_PITCH      = 5.4
+export TOP_M7_PITCH      = 10.8
 export TOP_MESH_WIDTH    = 1.6
 export TOP_MESH_PITCH    = 5.4
 
