@@ -313,9 +313,9 @@ run that covers it.
        and counted the SDC's output load twice (8.2 ps pessimistic). The
        tile's clock port now gets the top's edge (``TILE_CLOCK_SLEW``) and
        the SPEF is read again before the model is written. The two analyses
-       then agree within 0.6 ps on that path.
-     - fixed
-     - run flat-01, flat timing in run full-03
+       then agree within 0.6 ps on that path (run full-01's data).
+     - fixed in the views; flat timing of the current design not yet run
+     - run flat-01
    * - C2
      - The tile closed setup by 4.4 ps and the top by 3.7 ps at SS (run
        full-01), and moving the tile's port buffers before placement left
@@ -325,8 +325,9 @@ run that covers it.
        ECO stage on the routed database of each level repairs with
        extracted wires and 10 ps of margin, keeping the wires of cells that
        only change Vt.
-     - fixed
-     - runs full-03 (sign-off slack, Vt-mix script)
+     - fixed at the tile; the top not yet judged
+     - run full-03: tile +23.1 ps (SS) and +5.5 ps (FF), SIGNOFF PASS;
+       1.8% SLVT (Vt-mix script)
    * - C3
      - The tile's port buffers were added in its clock-tree stage, so
        placement, repair and the floorplan check did not see them.
@@ -334,17 +335,19 @@ run that covers it.
      - They go in before global placement; the scan ports' buffers after
        stitching.
      - fixed
-     - ``make check-floorplan``, run full-03
+     - ``make check-floorplan`` (continuous integration), run full-03
    * - C4
      - The top dropped 1.79% on VSS at a spine clock buffer and 1.59% on VDD
        at the east-edge port buffers, against its 1.4% share (run full-01).
      - medium
      - Solved on run full-01's database, the mesh and the M2-to-M7 stacks
-       each took about half; the top's M7 straps and M8/M9 mesh now stand
-       every 5.4 um instead of 10.8 um (0.59% and 0.61% on that database).
-     - fixed
-     - run ir-01, sign-off ``ir`` and ``make check-ir-instances`` in run
-       full-03
+       each took about half. The M8/M9 mesh now stands every 5.4 um instead
+       of 10.8 um (1.23% and 1.19% on that database). M7 at 5.4 um as well
+       gave 0.59% and 0.61%, but its stacks blocked the spine's routing
+       (runs full-02 and full-03), so M7 stays at 10.8 um.
+     - fix in the flow; not yet judged by the sign-off
+     - run ir-01; the sign-off's ``ir`` and ``make check-ir-instances`` on
+       the next full run
    * - C5
      - One ``hclk`` leaf net spanned 92 um and read 60.10 ps of clock slew
        at TT against 60 ps (run full-01).
@@ -352,8 +355,8 @@ run that covers it.
      - After the tree is built, a leaf net of ``hclk`` whose sinks span more
        than 40 um gives its far sinks to the nearest leaf of ``hclk``
        (``flow/scripts/leaf_span.tcl``).
-     - fixed
-     - sign-off ``clocks`` in run full-03
+     - fix in the flow; not yet judged by the sign-off
+     - run clock-01; the sign-off's ``clocks`` on the next full run
    * - C6
      - The inverter driving ``cfg_offset[59]`` across the spine read 0.3255 ns
        of slew at SS against 0.32 ns after routing (run full-01); the
@@ -363,8 +366,8 @@ run that covers it.
        the configuration words get their buffer trees there, and the ECO
        repairs slew and capacitance on extracted wires with 10%. No
        registered copies were added.
-     - fixed
-     - sign-off ``electrical`` in run full-03
+     - fix in the flow; not yet judged by the sign-off
+     - the sign-off's ``electrical`` on the next full run
    * - C7
      - The top's clock-tree, route, fill, final and stream scripts repeated
        the tile's, and the ECO repeated the top's routing call.
@@ -373,7 +376,9 @@ run that covers it.
        each level's settings; the top keeps its own floorplan, pin, grid,
        placement and trunk scripts.
      - fixed
-     - run full-03 (both levels built by the shared stages)
+     - runs full-02 and full-03 (the tile to sign-off and the top to
+       detailed routing on the shared stages); the merged top stages gave
+       the reference top's results exactly
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the

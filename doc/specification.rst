@@ -906,7 +906,7 @@ M1/M2  rails of 0.018 um on every row (0.54 um)      rails on the top's rows
 M5     straps of 0.12 um every 2.688 um              none
 M6     straps of 0.16 um every 5.312 um              none
 M7     straps of 0.544 um every 5.312 um, which      straps of 0.544 um every
-       are the tile's power pins                     5.4 um outside the tiles'
+       are the tile's power pins                     10.8 um outside the tiles'
                                                      halos (spine, strips, channels)
 M8/M9  none                                          mesh of 1.6 um every 5.4 um
                                                      over the whole die, joined to
@@ -915,9 +915,11 @@ M8/M9  none                                          mesh of 1.6 um every 5.4 um
 
 The M5 and M6 straps are kept narrow, because the unload bus and the rotation
 wiring need those layers. The PDK's deck limits M8 and M9 to
-2 um of width, so no strap or pad on them is wider. The top's M7 and mesh
-pitches were halved from 10.8 um after run full-01, whose top dropped 1.79%
-against its 1.4% share (run record ir-01).
+2 um of width, so no strap or pad on them is wider. The top's mesh pitch was
+halved from 10.8 um after run full-01, whose top dropped 1.79% against its
+1.4% share. The M7 straps stay at 10.8 um, because each drops a stack with
+pads on M3 to M6 onto every rail of its net, and at 5.4 um those stacks
+blocked the spine's routing (run record ir-01).
 
 8.2 Bumps
 ---------

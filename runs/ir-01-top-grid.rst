@@ -1,10 +1,10 @@
 .. ============================================================================
 .. ir-01-top-grid.rst
-.. Static drop of the top: diagnosis and denser straps
+.. Static drop of the top: diagnosis and a denser mesh
 .. ============================================================================
 
 =====================================================
-ir-01: static drop of the top, denser M7 and mesh
+ir-01: static drop of the top, denser mesh
 =====================================================
 
 1. Miss
@@ -52,9 +52,10 @@ footprint covers one M9 strap of its net.
 3. Fix
 ======
 
-The pitch of the M7 straps and of the M8 and M9 mesh was halved to 5.4 um
-(``TOP_M7_PITCH``, ``TOP_MESH_PITCH``), at the same widths. The following
-table gives the solves on run full-01's database with the grid rebuilt.
+The pitch of the M7 straps and of the M8 and M9 mesh was first halved to
+5.4 um (``TOP_M7_PITCH``, ``TOP_MESH_PITCH``), at the same widths. The
+following table gives the solves on run full-01's database with the grid
+rebuilt.
 
 =========================  ======  ======
 grid                       VSS     VDD
@@ -66,7 +67,19 @@ both at 5.4 um             0.59%   0.61%
 =========================  ======  ======
 
 Global routing in run full-01 used 0.8% of M7, and M8 and M9 carry power
-only, so the denser straps take no signal tracks that the routing needs.
-The bump map and the sign-off's sources were written again from the new
-grid (``make top-bumps``): each footprint now covers two or three straps of
-its net.
+only, so neither takes signal tracks itself. The bump map and the sign-off's
+sources were written again from the new grid (``make top-bumps``): each
+footprint now covers two or three M9 straps of its net.
+
+4. M7 back at 10.8 um
+=====================
+
+The denser M7 straps did block the routing, through the stacks that each
+strap drops onto every rail of its net, with pads on M3 to M6: at 5.4 um a
+stack of each net stood every 5.4 um along every rail of the spine. The
+top's detailed route left 16 markers, all between a signal and a supply net
+on M3 in the spine (run full-02, against 3 in run full-01), and in run
+full-03 87 at its 13th pass, whose stubborn passes then grew past 34 GB. M7
+went back to 10.8 um and the mesh stays at 5.4 um, the solve of 1.23% (VSS)
+and 1.19% (VDD) above, within the top's 1.4% share. The sign-off's drop of
+this grid on the current design is not yet measured.
