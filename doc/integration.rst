@@ -312,14 +312,16 @@ mode and corner.
 
 The sign-off of run full-01 missed on the four items of the following table.
 Each now has a change in the flow (design review, items C1 and C4 to C6), and
-``signoff/pending`` is empty, so the sign-off of run full-03 judges them again.
+``signoff/pending`` is empty. The top of run full-03 had not reached its
+sign-off when these notes were last written, so none of the four is judged
+on the current design yet.
 
 ==============================  ==========================================  ==========================================
 Item                            Run full-01                                 Change in the flow
 ==============================  ==========================================  ==========================================
 static drop of the top's own    1.79% on ``VSS`` at a spine clock buffer    the top's M7 straps and M8 and M9 mesh
-cells                           and 1.59% on ``VDD`` at the east-edge       every 5.4 um instead of 10.8 um (power
-                                port buffers, against the top's share of    grid and bump notes, section 1.2)
+cells                           and 1.59% on ``VDD`` at the east-edge       every 5.4 um instead of 10.8 um, M7
+                                port buffers, against the top's share of    kept at 10.8 um (power, section 1.2)
                                 1.4%. The 3% at 1.25 times the power was
                                 met at every instance and cell.
 clock slew at TT                60.10 ps against 60 ps at one ``hclk``      leaf nets of ``hclk`` held to a sink span

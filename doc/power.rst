@@ -62,7 +62,7 @@ Layer   Direction   Width   Spacing  Pitch  First VSS,    Setting               
                                             VDD
 ======  ==========  ======  =======  =====  ============  ====================  ===================================
 M1, M2  horizontal  0.018   --       0.54   --            ``pdn.tcl``           rails on the top's rows
-M7      vertical    0.544   2.156    5.4    x 1.0, 3.7    ``TOP_M7_WIDTH``,     the tile's M7 width. The straps
+M7      vertical    0.544   4.856    10.8   x 1.0, 6.4    ``TOP_M7_WIDTH``,     the tile's M7 width. The straps
                                                           ``TOP_M7_PITCH``      stop at the tiles' halos, because
                                                                                 the tiles' own M7 straps are their
                                                                                 pins.
@@ -77,31 +77,22 @@ M9      vertical    1.6     1.1      5.4    x 2.0, 4.7    ``TOP_MESH_WIDTH``,   
                                                                                 pins.
 ======  ==========  ======  =======  =====  ============  ====================  ===================================
 
-The 32 M8 straps of each net cross the whole die width, over every tile, and
-meet each of the tile's M7 pins of their net through a via array.
-The M7 straps of the top cover the spine (y 48.8 to 126.7 um) and the unload
-strips up to the tiles' halos. The 13 M7 straps of the following table run the
-full die height in the channels (x of the centre line, in um).
+The M8 straps of each net cross the whole die width, over every tile, and
+meet each of the tile's M7 pins of their net through a via array. The top's
+M7 straps cover the spine, the channels and the unload strips up to the
+tiles' halos, 44 of each net.
 
-=================  ==============  ==============
-Channel            VSS             VDD
-=================  ==============  ==============
-west               1.0, 6.4        3.7
-tiles 0 and 1      119.8           122.5
-tiles 1 and 2      233.2, 238.6    235.9
-tiles 2 and 3      352.0           349.3
-east               465.4, 470.8    468.1
-=================  ==============  ==============
-
-The M7 and mesh pitches were 10.8 um in run full-01, whose top dropped 1.79% on
-VSS against its 1.4% share. Solved on that run's database with the sign-off's
-cell powers, an ideal M8 and M9 mesh took 0.93 points off that figure and ideal
-M2-to-M7 stacks 0.82, so each part of the grid held about half of the drop.
-Halving both pitches gave 0.59% on VSS and 0.61% on VDD on the same database
-(run record ir-01). Global routing used 0.8% of M7, and M8 and M9 carry power
-only, so the denser straps cost no signal tracks. The top's rails now meet a
-strap of each net every 5.4 um, where the tile's rails meet one every
-2.688 um.
+Both pitches were 10.8 um in run full-01, whose top dropped 1.79% on VSS
+against its 1.4% share. Solved on that run's database with the sign-off's
+cell powers, an ideal M8 and M9 mesh took 0.93 points off that figure and
+ideal M2-to-M7 stacks 0.82. The mesh at 5.4 um gave 1.23% on VSS and 1.19% on
+VDD on the same database, and with M7 at 5.4 um as well 0.59% and 0.61% (run
+record ir-01). M7 stays at 10.8 um, because each M7 strap drops a stack with
+pads on M3 to M6 onto every rail of its net, and at 5.4 um those stacks left
+16 signal-to-supply markers in the spine (run full-02). The top's rails
+therefore meet a strap of each net every 10.8 um, where the tile's rails
+meet one every 2.688 um. The sign-off's drop of this grid is not yet
+measured on the current design.
 
 1.3 Cuts
 --------
