@@ -21,7 +21,7 @@ because run full-03 followed with the two-entry RTL.
 2. Results
 ==========
 
-The tile gave setup +1.0 ps at SS and hold +7.6 ps at FF after routing, with
+The tile gave setup +1.0 ps at SS and hold +7.8 ps at FF at its final stage, with
 its port buffers now placed before placement. The top's stages gave the
 figures in the following table.
 

@@ -26,9 +26,15 @@ top-03    8e3899a (r)   sign-off   -39.5         -728.1    +1.1        0        
 top-04    d42599c (e)   ECO        +9.4          0         +5.4        0         0       40,154 (t)
 full-01   20ebcbf       sign-off   +4.4          0         +6.5        0         0       2,439
 full-01   20ebcbf       sign-off   +3.7 (t)      0         +2.6        0         0       40,154 (t)
+full-02   8886dc5       routed     +1.0          0         +7.8        0         0       2,430
+full-02   8886dc5       routed     -11.0 (t)     -12.1     +6.7        0         16      40,170 (t)
+tile-04   a4ae9d4       synthesis  --            --        --          --        --      2,157
+full-03   bf9b46a (f)   release    +23.1         0         +5.5        0         0       2,639
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
-(i) ideal clocks. (t) the top, with the eight tiles; the first full-01 row
+(i) ideal clocks. (f) brought forward to later commits during the run, as
+its record says; the row is the tile's release run, which gave SIGNOFF PASS. Runs ir-01, flat-01 and clock-01 are
+diagnoses on run full-01's databases and have no row. (t) the top, with the eight tiles; the first full-01 row
 is the tile. (e) built from 847ec72, its ECO and later stages from d42599c;
 final-stage figures. (r) with the top's own
 detailed-route and fill stages, committed in 847ec72. The DRC figures of

@@ -79,7 +79,7 @@ strap drops onto every rail of its net, with pads on M3 to M6: at 5.4 um a
 stack of each net stood every 5.4 um along every rail of the spine. The
 top's detailed route left 16 markers, all between a signal and a supply net
 on M3 in the spine (run full-02, against 3 in run full-01), and in run
-full-03 87 at its 13th pass, whose stubborn passes then grew past 34 GB. M7
+full-03 87 after 12 passes, whose first stubborn pass then grew past 34 GB. M7
 went back to 10.8 um and the mesh stays at 5.4 um, the solve of 1.23% (VSS)
 and 1.19% (VDD) above, within the top's 1.4% share. The sign-off's drop of
 this grid on the current design is not yet measured.

@@ -50,7 +50,7 @@ export TOP_PIN_DEPTH     = 0.2
 # 0.61%. M7 stays at 10.8 um: each M7 strap drops a stack with pads on M3
 # to M6 onto every rail of its net, and at 5.4 um those stacks left 16
 # signal-to-supply markers in the spine after detailed routing (run
-# full-02, 3 in run full-01) and 87 at the 13th pass of run full-03. The
+# full-02, 3 in run full-01) and 87 after 12 passes of run full-03. The
 # mesh layers carry power only, so the denser mesh costs no signal track.
 export TOP_M7_WIDTH      = 0.544
 export TOP_M7_PITCH      = 10.8
