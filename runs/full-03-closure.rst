@@ -1,0 +1,109 @@
+.. ============================================================================
+.. full-03-closure.rst
+.. Closure run: both levels from a clean checkout, tile release
+.. ============================================================================
+
+=========================================================
+full-03: closure run from a clean checkout, tile release
+=========================================================
+
+1. Run
+======
+
+``make -j2 signoff`` from a clean checkout of commit bf9b46a (the two-entry
+output stage, SLVT in setup repair, the ECO stage at both levels, the tile
+outline snapped to the nearest step and the bump map of the new die), in an
+empty build folder. The checkout was brought forward to later commits while
+the run went on; none of them touched a stage that had already run, except
+as the following list says.
+
+* dca4c4a emptied ``signoff/pending`` before any sign-off step ran.
+* The tile's fill stage stopped on DPL-0050 (no fillers for SLVTN). Commit
+  7798377 adds every Vt's fill cells; the fill stage ran again, and the
+  stages before it were kept, because only the fill list changed.
+* The top's first detailed route was killed by the kernel's out-of-memory
+  handler at 36 GB, while a trial of the ECO ran beside it on the same
+  machine. Commit db37209 (the ECO route reads DRT-1231's pin from the
+  router's log) came in before the route was to run again; the tile's ECO
+  was run again with that script (nothing to route, same figures) and the
+  tile's later databases were kept.
+* The killed route had come down to 87 markers by its 11th pass (24,884
+  after the first, 101 after the 9th) and stayed there; its 13th pass, the
+  first on stubborn tiles, grew past 34 GB. Those markers came from the strap
+  stacks of the 5.4 um M7 straps (run record ir-01), so commit 198c279 put
+  M7 back at 10.8 um and the top ran again from its floorplan.
+
+2. Tile
+=======
+
+The tile's stages gave the figures in the following table (worst slack,
+ps; the ECO found nothing within its 10 ps margin, so it changed no cell).
+
+==============  ===========  ==========  ==============  ========
+stage           setup (SS)   hold (FF)   cell area um2   time s
+==============  ===========  ==========  ==============  ========
+placement       +9.3 (i)     --          --              34
+clock tree      +36.3        +9.8        2,634.0         100
+global route    +29.5        +10.1       2,639.2         44
+detailed route  +23.1        +4.1        2,639.2         1,386
+ECO             +23.1        +4.1        2,639.2         94
+final           +23.1        +5.5        2,639.2         25
+==============  ===========  ==========  ==============  ========
+
+(i) ideal clocks. The outline is 107.136 x 43.740 um (4,686 um2 against the
+4,700 goal), with 18,427 placed cells at 58.6%. Setup repair swapped 397
+cells to SLVT; with the top's cells the die holds 1.8% SLVT (``make
+vt-mix-top``, limit 32%).
+
+The tile's sign-off in ``make signoff`` passed every check but ``record``,
+whose synthesized cells, die, core and cell area and timed endpoints had
+moved with the new RTL. Those five figures were written by ``signoff run
+--only size,placement,constrained,record --record`` (commit ac4416b), and
+``signoff run signoff/cds_tile.toml --release`` on the same build gave::
+
+    SIGNOFF PASS cds_tile: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults
+
+Its main figures are given in the following table.
+
+=================================  ======================
+figure                             release run
+=================================  ======================
+setup / hold slack                 +23.1 ps (SS) / +5.5 ps (FF)
+shift mode setup / hold            +9,082 ps / +5.5 ps
+clock insertion, skew, slew        199.9 ps, 24.7 ps, 19.8 ps
+static drop                        0.16% (1.14 mV)
+power (TT, drain burst)            6.50 mW
+DRC, LVS, router markers           0, clean, 0
+coverage, lines / branches         100% / 100%
+mutants, all / control             93.3% / 95.0% (bench alone)
+=================================  ======================
+
+
+3. Top
+======
+
+The top's stages gave the figures in the following table, first with M7 at
+5.4 um and then, from the floorplan again, at 10.8 um.
+
+==============  ==========  ===========  ==========  ========  ========
+stage           M7 pitch    setup (SS)   hold (FF)   overflow  time s
+==============  ==========  ===========  ==========  ========  ========
+placement       5.4 um      --           --          --        198
+clock tree      5.4 um      +38.2        +7.5        --        632
+global route    5.4 um      +40.6        +6.5        0         517
+detailed route  5.4 um      87 markers after 12 passes, killed at 36 GB
+placement       10.8 um     +54.6 (i)    --          --        --
+clock tree      10.8 um     +38.2        +7.5        --        590
+global route    10.8 um     +39.5        +7.5        0         454
+==============  ==========  ===========  ==========  ========  ========
+
+(i) ideal clocks. With the new placement no ``hclk`` leaf spanned more than
+40 um, so the leaf bound moved no sink.
+
+The top's detailed route at 10.8 um stood at 21,471 violations after its
+first pass (28,364 with M7 at 5.4 um) when this record was last written.
+Its ECO, fill, final and view stages, and the top's sign-off and the
+project's scripts of ``make signoff``, had not run; run full-03 is not the
+closure of the top.
+
