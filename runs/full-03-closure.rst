@@ -27,11 +27,12 @@ as the following list says.
   router's log) came in before the route was to run again; the tile's ECO
   was run again with that script (nothing to route, same figures) and the
   tile's later databases were kept.
-* The killed route had come down to 87 markers by its 11th pass (24,884
+* The killed route had come down to 87 violations by its 11th pass (28,364
   after the first, 101 after the 9th) and stayed there; its 13th pass, the
-  first on stubborn tiles, grew past 34 GB. Those markers came from the strap
-  stacks of the 5.4 um M7 straps (run record ir-01), so commit 198c279 put
-  M7 back at 10.8 um and the top ran again from its floorplan.
+  first on stubborn tiles, grew past 34 GB. In run full-02 every marker left
+  lay between a signal and the strap stacks of the 5.4 um M7 straps (run
+  record ir-01), so commit 198c279 put M7 back at 10.8 um and the top ran
+  again from its floorplan. That commit changes only the top's settings.
 
 2. Tile
 =======
@@ -55,7 +56,7 @@ final           +23.1        +5.5        2,639.2         25
 cells to SLVT; with the top's cells the die holds 1.8% SLVT (``make
 vt-mix-top``, limit 32%).
 
-The tile's sign-off in ``make signoff`` passed every check but ``record``,
+The tile's first sign-off in ``make signoff`` passed every check but ``record``,
 whose synthesized cells, die, core and cell area and timed endpoints had
 moved with the new RTL. Those five figures were written by ``signoff run
 --only size,placement,constrained,record --record`` (commit ac4416b), and
@@ -64,7 +65,9 @@ moved with the new RTL. Those five figures were written by ``signoff run
     SIGNOFF PASS cds_tile: 28 passed; not applicable: frozen, macros,
     antenna, rebuilt, levels, faults
 
-Its main figures are given in the following table.
+When ``make signoff`` resumed after commit ac4416b, its own tile sign-off
+gave SIGNOFF PASS as well (28 passed). The release run's main figures are
+given in the following table.
 
 =================================  ======================
 figure                             release run
