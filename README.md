@@ -117,7 +117,8 @@ Open:
 - the sign-off's DRC judges only the windows it draws (36 of 55 on the tile,
   166 of 828 on the top of run full-01);
 - weaknesses: the placement and global-placement scripts of the two levels
-  stay separate (`duplicates` pairs them); the tile's timing model keeps only
+  stay separate, and the tile bench repeats the top bench's reference
+  computation (`duplicates` pairs both); the tile's timing model keeps only
   maximum arrivals, so hold through the view is optimistic (flat timing
   covers it); the top's Liberty model serves setup only; one `bankB_ready`
   drop holds every tile for 3 cycles; the SS, TT and FF SPEFs are equal apart
