@@ -104,9 +104,12 @@ global route    10.8 um     +39.5        +7.5        0         454
 (i) ideal clocks. With the new placement no ``hclk`` leaf spanned more than
 40 um, so the leaf bound moved no sink.
 
-The top's detailed route at 10.8 um stood at 21,471 violations after its
-first pass (28,364 with M7 at 5.4 um) when this record was last written.
-Its ECO, fill, final and view stages, and the top's sign-off and the
-project's scripts of ``make signoff``, had not run; run full-03 is not the
-closure of the top.
-
+The top's detailed route at 10.8 um (2,338 s, 8 threads) came down from
+21,471 violations after its first pass (28,364 with M7 at 5.4 um) to 6
+markers after its 20th, all between a signal net and a supply net (3 shorts,
+3 spacing). On its extracted wires setup missed by 15.4 ps at SS (TNS
+-42.2 ps), worst from ``u_tile7`` into ``u_bank1.head_word_n[36]_reg``, and
+hold held +5.5 ps at FF. These are the figures that the ECO stage starts
+from. The ECO, fill, final and view stages, the top's sign-off and the
+project's scripts of ``make signoff`` had not finished when this record was
+last written, so run full-03 is not the closure of the top.

@@ -50,7 +50,7 @@ the tile with one output entry.
 | SLVT share | at most 32% | 1.8% of the die's cells (397 in each tile, from setup repair) | full-03 |
 | top outline | at most 83,500 um2 | 472.554 x 175.500 um (82,933 um2) | full-03 |
 | top channels | at most 10 um | 8.064 um between tiles, 9.936 / 9.882 um west / east | full-03 |
-| top setup at SS / hold at FF | 0 or better | +3.7 ps / +2.6 ps on the one-entry tile; current design not yet routed | full-01 |
+| top setup at SS / hold at FF | 0 or better | +3.7 ps / +2.6 ps on the one-entry tile; -15.4 ps / +5.5 ps on the current design after detailed routing, before its ECO | full-01, full-03 |
 | top static drop | 1.4% | 1.79% (VSS), 1.59% (VDD) at 10.8 um; 1.23% / 1.19% solved with the 5.4 um mesh on that database | full-01, ir-01 |
 | clock slew (sign-off, TT) | 60 ps | 60.10 ps at one hclk register; the leaf bound moved it to a leaf 4.7 um away | full-01, clock-01 |
 | flat timing across the levels | 0 or better | -2.8 ps setup at SS on the one-entry tile; the view then agreed with flat timing within 0.6 ps once fixed | full-01, flat-01 |
@@ -62,10 +62,12 @@ the tile with one output entry.
 
 The design is **not signed off**. The tile with its two-entry output stage
 gives SIGNOFF PASS, also in a release run (run full-03). The top has not been
-signed off on the current design: its closure run was rebuilding it from the
-floorplan when this file was last written, after the denser M7 straps of the
-first attempt blocked the spine's routing. Figures come from the runs that the
-table names; the status is that of the last commit.
+signed off on the current design: after the denser M7 straps of the first
+attempt blocked the spine's routing, its closure run was rebuilt from the
+floorplan and reached the end of detailed routing (6 signal-to-supply markers,
+setup -15.4 ps at SS, hold +5.5 ps at FF) and its ECO stage when this file was
+last written. Figures come from the runs that the table names; the status is
+that of the last commit.
 
 Closed:
 
