@@ -16,7 +16,7 @@ The routed top of run full-01 (458.73 x 172.26 um, tile with one output
 entry): the eight tiles hatched, four to the south and four to the north of
 the spine, the bank ports at its east end, clock cells black, other logic
 grey. The top with the two-entry tile (472.554 x 175.500 um) has not been
-routed to the end yet, so this picture is the last routed top; the placed top
+through its ECO and fill yet, so this picture is the last finished top; the placed top
 of run full-03 is in `doc/images/galatea_cds_placed.png` and the routed tile
 of run full-03 in `doc/images/cds_tile_routed.png`.
 
