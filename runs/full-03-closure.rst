@@ -112,8 +112,8 @@ markers after its 20th, all between a signal net and a supply net (3 shorts,
 hold held +5.5 ps at FF. These are the figures that the ECO stage starts
 from. The ECO stage then found 16 slew violations on the extracted wires
 and mended them (4 cells resized, 5 buffers in 12 nets), resized 6 cells for
-setup (4 of them swapped to SLVT, 2 sized up) with no endpoint left below its
-10 ps margin on its own estimate, moved 9 cells away from the supply markers
+setup (4 of them swapped to SLVT, 2 sized up) and reported no violating
+endpoint at its end, moved 9 cells away from the supply markers
 and began routing 62 nets again. Its route, the fill, final and view stages,
 the top's sign-off and the project's scripts of ``make signoff`` had not
 finished when this record was last written, so run full-03 is not the
