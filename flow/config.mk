@@ -161,6 +161,8 @@ export ROUTE_KEEP_MARKERS     = 0
 export ECO_SETUP_MARGIN       = 10
 export ECO_SLEW_MARGIN        = 10
 export ECO_KEEP_OUT           = 0.5
+export ECO_KEEP_OUT_Y         = 1.08
+export ECO_STRAP_LAYER        = M7
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -24,7 +24,7 @@ proc marker_nets {file} {
     return $nets
 }
 
-# Supply markers: the signal net and the marker's box in um.
+# Supply markers: the signal net, the supply net and the marker's box in um.
 proc supply_markers {file} {
     set channel [open $file]
     set text [read $channel]
@@ -33,12 +33,160 @@ proc supply_markers {file} {
     foreach {match first second x1 y1 x2 y2} [regexp -all -inline \
             {srcs: net:(\S+) net:(\S+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
         if {$first in {VDD VSS} && $second ni {VDD VSS}} {
-            lappend markers [list $second $x1 $y1 $x2 $y2]
+            lappend markers [list $second $first $x1 $y1 $x2 $y2]
         } elseif {$second in {VDD VSS} && $first ni {VDD VSS}} {
-            lappend markers [list $first $x1 $y1 $x2 $y2]
+            lappend markers [list $first $second $x1 $y1 $x2 $y2]
         }
     }
     return $markers
+}
+
+# The supply's strap on ECO_STRAP_LAYER across a box (database units): the
+# strap drops a via stack onto every rail of its net, so its width is the
+# column that a signal wire on the lower layers cannot cross. Empty where
+# no strap meets the box.
+proc strap_over {block supply x1 y1 x2 y2} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq $::env(ECO_STRAP_LAYER)
+                    && [$box xMin] <= $x2 && [$box xMax] >= $x1
+                    && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+                return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return {}
+}
+
+# Drive strength in a kit cell's name (INVx2 2, BUFx4f 4, INVxp67 0.67),
+# with its family and Vt: {family drive vt}, or empty for another name.
+proc cell_drive {name} {
+    if {![regexp {^(.+?)x(p?)([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $name -> family fraction digits vt]} {
+        return {}
+    }
+    set drive [expr {$fraction eq "p" ? double("0.$digits") : double($digits)}]
+    return [list $family $drive $vt]
+}
+
+# The smallest cell of a master's family and Vt, not barred from the
+# flow, with at least the given drive; else its strongest one; empty if
+# none is stronger than the master.
+proc stronger_cell {master need} {
+    lassign [cell_drive $master] family drive vt
+    set best {}
+    set best_drive 0
+    set strongest {}
+    set strongest_drive $drive
+    foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        set barred 0
+        foreach pattern $::env(PNR_DONT_USE) {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        set parsed [cell_drive $name]
+        if {$barred || [lindex $parsed 0] ne $family} {
+            continue
+        }
+        set other [lindex $parsed 1]
+        if {$other >= $need && ($best eq {} || $other < $best_drive)} {
+            set best $name
+            set best_drive $other
+        }
+        if {$other > $strongest_drive} {
+            set strongest $name
+            set strongest_drive $other
+        }
+    }
+    return [expr {$best ne {} ? $best : $strongest}]
+}
+
+# Max-slew report lines as a dict: pin -> {limit slew}, the worst of each pin.
+proc slew_report {args} {
+    sta::redirect_string_begin
+    report_check_types -max_slew {*}$args -digits 4
+    set text [sta::redirect_string_end]
+    set pins [dict create]
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> pin limit slew]} {
+            if {![dict exists $pins $pin] || $slew > [lindex [dict get $pins $pin] 1]} {
+                dict set pins $pin [list $limit $slew]
+            }
+        }
+    }
+    return $pins
+}
+
+# Drivers whose slew on the extracted wires lies within the margin of the
+# limit are sized up in their family, enough for the slew to clear the
+# margin if it falls with the drive. repair_design above judges the wire
+# of a net that it would change by its own estimate, and in run full-03 it
+# left a configuration net of about 200 um at 324.5 ps against 320.
+proc size_slow_drivers {block margin} {
+    set worst [slew_report]
+    if {[dict size $worst] == 0} {
+        error "no max-slew figure in the timing report"
+    }
+    set limit [lindex [dict get $worst [lindex [dict keys $worst] 0]] 0]
+    set target [expr {$limit * (1.0 - $margin / 100.0)}]
+    set_max_transition $target [current_design]
+    set sized {}
+    dict for {pin figures} [slew_report -violators] {
+        set slew [lindex $figures 1]
+        set separator [string last / $pin]
+        if {$separator < 0} {
+            # A port: the limit is set on the kit cells' pins, and the
+            # driver's pin is judged where it stands. A long wire to an
+            # output port is mended by its pin's place or by buffers, not
+            # by the driver's size.
+            puts "slew [format %.1f $slew] ps at port $pin, left as it is"
+            continue
+        } else {
+            set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$separator - 1}]]]]
+            if {$inst eq "NULL"} {
+                error "slew at $pin, whose instance is not in the database"
+            }
+            if {[[$inst getMaster] isBlock]} {
+                # A hardened level's input: the sign-off sets no slew limit
+                # there, and the driver's own pin is judged where it stands.
+                continue
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+            set net [$iterm getNet]
+        }
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq {}} {
+            puts "slew [format %.1f $slew] ps at $pin: its net is driven by a port, left as it is"
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst getName] in $sized} {
+            continue
+        }
+        if {[cell_drive $master] eq {}} {
+            puts "slew [format %.1f $slew] ps at $pin: driver [$inst getName] ($master) has no family to size in"
+            continue
+        }
+        set need [expr {[lindex [cell_drive $master] 1] * $slew / $target}]
+        set stronger [stronger_cell $master $need]
+        if {$stronger eq {}} {
+            puts "slew [format %.1f $slew] ps at $pin: $master is the strongest of its family"
+            continue
+        }
+        replace_cell [$inst getName] $stronger
+        lappend sized [$inst getName]
+        puts "slew [format %.1f $slew] ps at $pin: [$inst getName] $master -> $stronger"
+    }
+    set_max_transition $limit [current_design]
+    puts "[llength $sized] drivers sized up for slew on the extracted wires (target [format %.1f $target] ps)"
 }
 
 # ----------------------------------------------------------------------------
@@ -65,24 +213,43 @@ foreach inst [$block getInsts] {
 # resized ones are legalized.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+size_slow_drivers $block $::env(ECO_SLEW_MARGIN)
 repair_setup $::env(ECO_SETUP_MARGIN)
 if {[sta::worst_slack -min] < 0} {
     repair_hold
 }
 
-# A marker between a signal and a supply is a pin under a strap's via
-# stack. The signal's cells beside it move out of a keep-out over the stack
-# while the placement is legalized.
+# A marker between a signal and a supply is a signal wire that meets a
+# strap's via stack: its pins lie under the stack's column, whose pads on
+# the lower layers repeat at every rail. The signal's cells there move out
+# of a keep-out over the column (the strap's width and ECO_KEEP_OUT on each
+# side, ECO_KEEP_OUT_Y above and below the marker) while the placement is
+# legalized; where no strap covers the marker, the keep-out is the marker's
+# box with ECO_KEEP_OUT all round. In run full-03 a keep-out of the marker's
+# box alone left a net with two markers a row further up the same column.
 set moved {}
 set keep_outs {}
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {round($::env(ECO_KEEP_OUT) * $dbu)}]
+set margin_y [expr {round($::env(ECO_KEEP_OUT_Y) * $dbu)}]
 foreach marker [supply_markers $report_dir/6_2_route_drc.rpt] {
-    lassign $marker name x1 y1 x2 y2
-    set x1 [expr {round($x1 * $dbu) - $margin}]
-    set y1 [expr {round($y1 * $dbu) - $margin}]
-    set x2 [expr {round($x2 * $dbu) + $margin}]
-    set y2 [expr {round($y2 * $dbu) + $margin}]
+    lassign $marker name supply x1 y1 x2 y2
+    set x1 [expr {round($x1 * $dbu)}]
+    set y1 [expr {round($y1 * $dbu)}]
+    set x2 [expr {round($x2 * $dbu)}]
+    set y2 [expr {round($y2 * $dbu)}]
+    set strap [strap_over $block $supply $x1 $y1 $x2 $y2]
+    if {[llength $strap]} {
+        set x1 [expr {[lindex $strap 0] - $margin}]
+        set x2 [expr {[lindex $strap 2] + $margin}]
+        set y1 [expr {$y1 - $margin_y}]
+        set y2 [expr {$y2 + $margin_y}]
+    } else {
+        set x1 [expr {$x1 - $margin}]
+        set y1 [expr {$y1 - $margin}]
+        set x2 [expr {$x2 + $margin}]
+        set y2 [expr {$y2 + $margin}]
+    }
     foreach iterm [[$block findNet $name] getITerms] {
         set inst [$iterm getInst]
         set box [$inst getBBox]
