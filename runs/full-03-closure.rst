@@ -114,8 +114,72 @@ from. The ECO stage then found 16 slew violations on the extracted wires
 and mended them (4 cells resized, 5 buffers in 12 nets), resized 6 cells for
 setup (4 of them swapped to SLVT, 2 sized up) and reported no violating
 endpoint at its end, moved 9 cells away from the supply markers
-and began routing 62 nets again. Its route, the fill, final and view stages,
-the top's sign-off and the project's scripts of ``make signoff`` had not
-finished when this record was last written, so run full-03 is not the
-closure of the top. The build folder holds the routed database, so ``make
-signoff`` resumes at the ECO.
+and routed 62 nets again (1,429 violations after the first pass, 2 after
+the fifth and on to the 20th), all in 30 minutes.
+
+``make signoff`` was resumed at the ECO in the same build folder (checkout
+still at 198c279). The ECO ended with setup +14.6 ps at SS, hold +5.4 ps at
+FF and 2 router markers, M3 spacing between ``net19989`` and VSS at
+(443.542, 103.966) and (443.853, 104.466) um. The top's sign-off then gave::
+
+    SIGNOFF FAIL galatea_cds (not signed off): 27 passed; failed: routing,
+    electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+==============================  =============================================
+check                           result
+==============================  =============================================
+electrical                      fail: slew 0.3245 ns at ``_14569_/Y`` (at
+                                most 0.32) at SS, the INVx2 that drives
+                                ``cfg_offset[24]`` 200 um to ``u_tile1``
+routing                         fail: the 2 M3 markers above
+record                          fail: die, core and wire length moved with
+                                the two-entry tile (written by a run of
+                                their own before a release)
+ir                              pass: 1.106% on VSS at
+                                ``clkbuf_3_2_0_clk_gates3``, 0.823% on VDD
+                                (at most 1.4%): the 5.4 um mesh
+clocks                          pass: slew 37.9 ps at TT (at most 60), port
+                                skew 41.3 ps at SS (at most 47.05)
+timing (slack)                  pass: +14.6 ps setup at SS, +5.8 ps hold at
+                                FF
+drc, lvs, gatesim, mutants      pass
+==============================  =============================================
+
+The project's scripts after it: floorplan, top floorplan, scan shift of
+tile and top and the four-state run passed; flat timing failed and ended
+the make run (so the Vt-mix and utilization scripts did not run):
+
+==========  =======  =========================  ==========================
+mode        corner   setup worst / into tiles   hold worst / into tiles
+==========  =======  =========================  ==========================
+func        SS       -16.1 / -16.1 ps           +20.6 / +20.6 ps
+func        FF       +209.2 / +283.0 ps         -9.4 / -9.4 ps
+shift       SS       pass                       pass
+shift       FF       +775.2 ps                  -2.6 / -2.6 ps
+==========  =======  =========================  ==========================
+
+Both misses lie on paths from the top into the tiles, which the top's
+sign-off times through the tile's Liberty view; this is the place where the
+view and the flat netlist part.
+
+* Setup, ``cfg_rows[0]_reg`` to ``u_tile0/u_control.accepting_reg``: the
+  top's wire from ``place15515`` (BUFx5) to ``u_tile0/cfg_rows[0]`` carries
+  49 fF, and the edge reaches the tile's pin at 357 ps. Inside the tile the
+  input goes through a hold buffer (HB4xp67), whose delay is 274 ps at that
+  edge. The view's setup value is a single figure taken with the SDC's
+  BUFx2 driving the pin (an edge near 10 ps), so the view gives this path
+  +93.4 ps and flat timing -16.1 ps. The sign-off's slew limit applies to
+  the kit cells' pins only, so nothing held the edge at the tile's pin.
+* Hold, ``unload2_valid`` to ``u_tile2/miss_reg`` at FF: the view gives
+  +12.7 ps, flat timing -9.4 ps. The view's hold value of ``unload_valid``
+  (73.0 ps) holds the SDC's driving cell inside it; written without it, the
+  value is 81.3 ps. The remaining 13.8 ps are the port reference (4.9 ps:
+  the mean register arrival that the port budgets count from is 275.6 ps in
+  flat timing, where the tiles' registers join it, and 280.5 ps at the top
+  alone) and the model's own boundary.
+
+The fixes went into the ECO (commit b9b930b: drivers sized on the
+extracted slews, and a keep-out over the strap's whole stack column for a
+supply marker), which on this routed database ended with no marker and a
+worst slew of 287.6 ps, and into the tile's timing views (run full-05). Run
+full-03 is not the closure of the top; run full-04 is the release run.

@@ -31,6 +31,7 @@ full-02   8886dc5       routed     -11.0 (t)     -12.1     +6.7        0        
 tile-04   a4ae9d4       synthesis  --            --        --          --        --      2,157
 full-03   bf9b46a (f)   release    +23.1         0         +5.5        0         0       2,639
 full-03   198c279 (f)   routed     -15.4 (t)     -42.2     +5.5        0         6       42,763 (t)
+full-03   198c279 (f)   sign-off   +14.6 (t)     0         +5.8        0         2       42,763 (t)
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
 (i) ideal clocks. (f) brought forward to later commits during the run, as
