@@ -346,11 +346,11 @@ The latch array and the frame-buffer banks must clock their port registers at
 this block's mean register insertion, at each corner, within 30 ps. That
 arrival is what the SDC's ``at_mean_arrival`` returns, and the port budgets
 count from it. The first target is 450 ps after the edge at the ``clk`` pin.
-On the routed and extracted top (run full-01, sign-off's clock figures) the
-mean insertion at the top's registers is 443.7 ps at SS, 344.3 ps at TT and
-287.5 ps at FF; ``hclk``'s is 186.8, 137.6 and 109.8 ps. The tile's own tree, from its
-``clk`` pin, has a mean insertion of 197.2 ps at SS and 114.8 ps at FF on the
-routed tile (run tile-03c).
+On the routed and extracted top (run full-04, ``make handoff-sdc-figures``)
+the mean insertion at the top's registers is 467.6 ps at SS, 363.0 ps at TT
+and 303.1 ps at FF; ``hclk``'s is 185.2, 137.0 and 110.1 ps. The tile's own
+tree, from its ``clk`` pin, has a mean insertion of 188.8 ps at SS and 115.3
+ps at FF in the top (run full-04, the ECO stage's figures).
 
 The tile's timing views are written for the edge that the top presents at the
 tile's ``clk`` pin: 46.7 ps at SS, 39.9 ps at TT and 37.1 ps at FF, the
