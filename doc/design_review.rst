@@ -15,7 +15,8 @@ The plan was reviewed before design work by working concrete cases through it,
 and a second review of the revised plan added cases S1 to S5. Findings I1 and
 I2 came up while the design was built, and a review of the two-entry output
 stage added findings O1 to O7. The first full pass (run full-01) left the
-misses C1 to C7. Each finding is given in the following
+misses C1 to C7, and the closure runs full-03 and full-04 the misses C8 to
+C10. Each finding is given in the following
 table with its failing case, its severity, the fix now in the specification or
 the reason for none, its status and the testbench run (``+test=NAME``) or flow
 run that covers it.
@@ -314,8 +315,9 @@ run that covers it.
        tile's clock port now gets the top's edge (``TILE_CLOCK_SLEW``) and
        the SPEF is read again before the model is written. The two analyses
        then agree within 0.6 ps on that path (run full-01's data).
-     - fixed in the views; flat timing of the current design not yet run
-     - run flat-01
+     - fixed on that path; flat timing misses on two other paths into the
+       tiles (C8, C9)
+     - run flat-01; ``make flat-timing`` in run full-04
    * - C2
      - The tile closed setup by 4.4 ps and the top by 3.7 ps at SS (run
        full-01), and moving the tile's port buffers before placement left
@@ -325,9 +327,9 @@ run that covers it.
        ECO stage on the routed database of each level repairs with
        extracted wires and 10 ps of margin, keeping the wires of cells that
        only change Vt.
-     - fixed at the tile; the top not yet judged
-     - run full-03: tile +23.1 ps (SS) and +5.5 ps (FF), SIGNOFF PASS;
-       1.8% SLVT (Vt-mix script)
+     - fixed
+     - run full-04: tile +23.1 ps (SS) and +5.5 ps (FF), top +15.7 ps and
+       +5.2 ps after its ECO, both SIGNOFF PASS; 1.8% SLVT (Vt-mix script)
    * - C3
      - The tile's port buffers were added in its clock-tree stage, so
        placement, repair and the floorplan check did not see them.
@@ -345,9 +347,9 @@ run that covers it.
        of 10.8 um (1.23% and 1.19% on that database). M7 at 5.4 um as well
        gave 0.59% and 0.61%, but its stacks blocked the spine's routing
        (runs full-02 and full-03), so M7 stays at 10.8 um.
-     - fix in the flow; not yet judged by the sign-off
-     - run ir-01; the sign-off's ``ir`` and ``make check-ir-instances`` on
-       the next full run
+     - fixed
+     - run ir-01; the sign-off's ``ir`` in runs full-03 and full-04
+       (run full-04: 1.11% on VSS and 0.82% on VDD against 1.4%)
    * - C5
      - One ``hclk`` leaf net spanned 92 um and read 60.10 ps of clock slew
        at TT against 60 ps (run full-01).
@@ -355,8 +357,9 @@ run that covers it.
      - After the tree is built, a leaf net of ``hclk`` whose sinks span more
        than 40 um gives its far sinks to the nearest leaf of ``hclk``
        (``flow/scripts/leaf_span.tcl``).
-     - fix in the flow; not yet judged by the sign-off
-     - run clock-01; the sign-off's ``clocks`` on the next full run
+     - fixed
+     - run clock-01; the sign-off's ``clocks`` in runs full-03 and full-04
+       (run full-04: 37.9 ps at TT against 60 ps)
    * - C6
      - The inverter driving ``cfg_offset[59]`` across the spine read 0.3255 ns
        of slew at SS against 0.32 ns after routing (run full-01); the
@@ -365,9 +368,14 @@ run that covers it.
      - Placement repairs slew with the 20% margin of the later stages, so
        the configuration words get their buffer trees there, and the ECO
        repairs slew and capacitance on extracted wires with 10%. No
-       registered copies were added.
-     - fix in the flow; not yet judged by the sign-off
-     - the sign-off's ``electrical`` on the next full run
+       registered copies were added. Run full-03 still left 324.5 ps at the
+       inverter of ``cfg_offset[24]`` (a 200 um net to ``u_tile1``): the
+       ECO's ``repair_design`` judges a net by its own estimate of the wire.
+       The ECO now also sizes up, in its family, each driver whose slew on
+       the extracted wires lies within 10% of the limit (7 drivers on the
+       top of run full-04).
+     - fixed
+     - the sign-off's ``electrical`` in run full-04 (worst slew 0.2876 ns at SS against 0.32 ns)
    * - C7
      - The top's clock-tree, route, fill, final and stream scripts repeated
        the tile's, and the ECO repeated the top's routing call.
@@ -379,6 +387,54 @@ run that covers it.
      - runs full-02 and full-03 (the tile to sign-off and the top to
        detailed routing on the shared stages); the merged top stages gave
        the reference top's results exactly
+   * - C8
+     - Flat timing missed setup by 16.1 ps at SS from ``cfg_rows[0]_reg``
+       into ``u_tile0/u_control.accepting_reg`` (run full-03), where the
+       top's sign-off on the tile's view read +93.4 ps. The top's wire to
+       ``u_tile0/cfg_rows[0]`` (49 fF) brings the edge to 357 ps, and
+       inside the tile the input passes a hold buffer (HB4xp67) whose delay
+       is 274 ps at that edge. The view's setup value is one figure, taken
+       with the SDC's BUFx2 at the pin; nothing bounded the edge there,
+       since the kit's slew limit applies to its cells' pins.
+     - high
+     - Under trial (run full-05): the tile's views take each data input at
+       a 10 ps edge without a driving cell and give it a max_transition of
+       100 ps, which the top's repair meets and its sign-off judges.
+     - open
+     - ``make flat-timing`` (run full-04: the same -16.1 ps)
+   * - C9
+     - Flat timing missed hold by 9.4 ps at FF from ``unload2_valid`` into
+       ``u_tile2/miss_reg`` (run full-03), where the view read +12.7 ps.
+       The view's hold value of ``unload_valid`` (73.0 ps) holds the SDC's
+       driving cell; without it the value is 81.3 ps. Of the 13.8 ps left,
+       4.9 ps are the port reference (the mean register arrival, 275.6 ps
+       in flat timing against 280.5 ps at the top alone) and the rest the
+       model's boundary. In flat timing ``miss_reg`` is clocked 62 ps after
+       that reference at FF, so the unload interface's promise (interface,
+       section 7: an unload word may change at the block's own edge) does
+       not hold at the tiles' capture registers.
+     - high
+     - Open. With the views of C8 and a guard of 15 ps on their hold values
+       (run full-05) the top's hold repair stopped 15.7 ps short on
+       ``unload_valid`` at every tile (RSZ-0064 after global routing),
+       although that pin has 124 ps of setup slack at SS; why the resizer
+       stops there is not yet found. Delay cells put in by
+       ``insert_buffer -load_pins`` on the pins that the repair leaves, or
+       hold buffers inside the tile on the short paths from its unload
+       inputs, are the next steps.
+     - open
+     - ``make flat-timing`` (run full-04: the same -9.4 ps)
+   * - C10
+     - After the top's ECO two M3 spacing markers stayed on one net under
+       an M7 strap (run full-03), one row above the keep-out that the ECO
+       had cleared: the strap's via stack repeats its pads at every rail of
+       its net, so a pin anywhere under the strap's width is blocked on M3.
+     - low
+     - The keep-out of a supply marker spans the width of the strap over
+       it and 1.08 um above and below the marker.
+     - fixed
+     - run full-04 (no router marker after the ECO; the sign-off's
+       ``routing``)
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the

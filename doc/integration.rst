@@ -105,19 +105,23 @@ section 6.1). The period is 941 ps in functional mode and 10 ns in shift mode.
 The latch array and the frame-buffer banks must clock their port registers at
 the block's mean register insertion, at each corner, within 30 ps (interface
 specification, section 7). The port budgets of section 5 count from that
-arrival. The arrivals of run full-01 (sign-off clock figures, from the ``clk``
+arrival. The arrivals of run full-04 (sign-off clock figures, from the ``clk``
 and ``hclk`` pins) are given in the following table.
 
 ======  ========================  ==============================  =================
 Corner  ``clk`` mean insertion    Latest ``clk`` port register    ``hclk`` mean
 ======  ========================  ==============================  =================
-SS      443.7 ps                  487.1 ps (43.3 ps after mean)   186.8 ps
-TT      344.3 ps                  378.6 ps (34.3 ps after mean)   137.6 ps
-FF      287.5 ps                  317.1 ps (29.6 ps after mean)   109.8 ps
+SS      467.6 ps                  509.2 ps (41.6 ps after mean)   185.2 ps
+TT      363.0 ps                  396.1 ps (33.1 ps after mean)   137.0 ps
+FF      303.1 ps                  331.5 ps (28.4 ps after mean)   110.1 ps
 ======  ========================  ==============================  =================
 
-In run full-01 the latest port register was a bit of bank 3's head
-(``u_bank3``), at the east end of the trunk. A neighbour clocked near the
+In run full-04 the latest port register was a bit of bank 3's head
+(``u_bank3``), at the east end of the trunk. The tiles' own registers lie
+behind their views in that figure: in flat timing of the same run the tile
+register that captures ``unload_valid`` (``miss_reg``) is clocked 62 ps after
+the mean at FF, and the unload interface misses hold there by 9.5 ps (section
+9). A neighbour clocked near the
 ``clk`` pin edge instead of this arrival sees bank writes fail setup and unload
 captures fail hold.
 
@@ -208,24 +212,22 @@ the M8 straps meet the west and east die edges. The bumps land on the M9
 straps, and no signal of the block uses M8 or M9.
 
 The drain-burst power of the bench's workload (``+test=workload``) at the TT
-corner is given in the following table for run full-01.
+corner is given in the following table for run full-04.
 
 ==========================  ==========  ==============
 Part                        Power       At 1.25 times
 ==========================  ==========  ==============
-whole block                 72.94 mW    91.18 mW
-eight tiles, 6.41 mW each   51.28 mW    64.10 mW
-the top's own cells         21.66 mW    27.07 mW
+whole block                 73.76 mW    92.20 mW
+eight tiles, 6.50 mW each   51.99 mW    64.99 mW
+the top's own cells         21.77 mW    27.21 mW
 ==========================  ==========  ==============
 
-At the 0.7 V of the TT corner the block drew 104 mA in the drain burst of run
-full-01. The grid, the bump map and the static drop of every tile instance are
-given in the power grid and bump notes. In run full-01 every tile instance and
-the top's own cells stayed within 3% of the supply at 1.25 times this power
-(worst u_tile7 at 1.28% and the top's cells at 2.24%, both on ``VSS``), and
-the top's own share of that budget (1.4% at the drain-burst power) was missed.
-The top's grid pitches were halved for run full-03 (power grid and bump notes,
-section 1.2).
+At the 0.7 V of the TT corner the block draws 105 mA in the drain burst of
+run full-04. The grid, the bump map and the static drop of every tile instance
+are given in the power grid and bump notes. In run full-04 every tile instance
+and the top's own cells stay within 3% of the supply at 1.25 times this power
+(worst ``u_tile3`` at 0.66% and the top's cells at 1.38%, both on ``VSS``),
+and the top's own share (1.4% at the drain-burst power) is met with 1.11%.
 
 7 Scan
 ======
@@ -254,7 +256,7 @@ reset synchronizer is bypassed. In functional mode both pins must be held
 at 0.
 
 A shift simulation through every chain of both levels on the final databases
-(``tests/scan_shift.sh``, run full-01, with 620 flops in each tile chain)
+(``tests/scan_shift.sh``, run full-04)
 passed 37 chains in 3,018 shift cycles with no mismatch. No test patterns are
 delivered.
 
@@ -302,7 +304,7 @@ mode and corner, written by ``flow/scripts/handoff_sdc.py`` from
 insertion and spread of ``clk`` and ``hclk`` at its corner as numbers and
 counts every port budget from them, setup from the late arrival and hold from
 the early one. The numbers are the table in that script, which holds the
-figures of run full-01 (section 3.1). ``make handoff-sdc-figures`` prints them
+figures of run full-04 (section 3.1). ``make handoff-sdc-figures`` prints them
 for the top as built, and ``make check-handoff-sdc`` requires the stand-alone
 SDCs to give the top's sign-off slacks at registers and output ports at every
 mode and corner.
@@ -310,30 +312,27 @@ mode and corner.
 9 Open and unchecked items
 ==========================
 
-The sign-off of run full-01 missed on the four items of the following table.
-Each now has a change in the flow (design review, items C1 and C4 to C6), and
-``signoff/pending`` is empty. The top of run full-03 had not reached its
-sign-off when these notes were last written, so none of the four is judged
-on the current design yet.
+Run full-04 (``make signoff`` from a clean checkout) gave SIGNOFF PASS at
+both levels in its release runs, and ``signoff/pending`` is empty. The four
+misses of run full-01 (static drop of the top, ``hclk`` clock slew, data
+slew, flat timing on the tile's ``out_valid``) are fixed (design review, items
+C1 and C4 to C6). The project's flat timing of the two levels' netlists still
+misses on paths into the tiles, which the sign-off times through the tile's
+views; the following table gives them (design review, items C8 and C9).
 
 ==============================  ==========================================  ==========================================
-Item                            Run full-01                                 Change in the flow
+Item                            Run full-04                                 Cause and next step
 ==============================  ==========================================  ==========================================
-static drop of the top's own    1.79% on ``VSS`` at a spine clock buffer    the top's M7 straps and M8 and M9 mesh
-cells                           and 1.59% on ``VDD`` at the east-edge       every 5.4 um instead of 10.8 um, M7
-                                port buffers, against the top's share of    kept at 10.8 um (power, section 1.2)
-                                1.4%. The 3% at 1.25 times the power was
-                                met at every instance and cell.
-clock slew at TT                60.10 ps against 60 ps at one ``hclk``      leaf nets of ``hclk`` held to a sink span
-                                register, whose leaf net spanned 92 um      of 40 um after the tree is built
-                                                                            (``flow/scripts/leaf_span.tcl``)
-data slew at SS                 0.3255 ns against 0.32 ns at the inverter   slew repaired at placement with 20% of
-                                that drives ``cfg_offset[59]`` across the   margin, and on extracted wires with 10%
-                                spine                                       in the ECO stage of both levels
-flat timing across the levels   setup -2.8 ps at SS from tile 2's           the tile's timing views written with the
-                                ``out_valid`` into bank 2's head, 6.5 ps    top's clock edge at its ``clk`` pin
-                                worse than the top's sign-off on the        (``TILE_CLOCK_SLEW``) and the SPEF read
-                                tile's Liberty view                         again before the model is written
+setup into the tiles, SS        -16.0 ps from ``cfg_rows[0]_reg`` into      the edge reaches the tile's pin at 357 ps
+                                ``u_tile0/u_control.accepting_reg``; the    and passes the input's hold buffer; the
+                                sign-off on the views reads +93 ps          view is one figure at a fast edge. Views
+                                                                            with a slew limit on each input are on
+                                                                            trial (run full-05).
+hold into the tiles, FF         -9.5 ps from ``unload2_valid`` into         the view's hold value held the SDC's
+                                ``u_tile2/miss_reg`` (func), -2.6 ps in     driving cell (8.3 ps); the port reference
+                                shift; the sign-off reads +12.7 ps          and the tile's late capture registers
+                                                                            make the rest. The unload interface
+                                                                            needs hold delay at the tiles' inputs.
 ==============================  ==========================================  ==========================================
 
 The items of the following table are left open or unchecked by the flow.
@@ -341,16 +340,22 @@ The items of the following table are left open or unchecked by the flow.
 =======================================  ===========================================================
 Item                                     Figure and reason
 =======================================  ===========================================================
-DRC coverage                             the sign-off's deck ran on 166 of the die's 828 windows in
-                                         run full-01, as the command draws them
+DRC coverage                             the sign-off's deck ran on 173 of the die's 864 windows in
+                                         run full-04, as the command draws them
 antenna                                  not checked, because the kit has no antenna rules
 current density                          not judged. The sign-off writes the current of every grid
                                          segment but sets no limit.
 corner spread of the parasitics          not covered, because the three SPEF files of a level come
                                          from one extraction
-clock figures of the stand-alone SDCs    those of run full-01 (section 8). ``make signoff`` does not
+clock figures of the stand-alone SDCs    those of run full-04 (section 8). ``make signoff`` does not
                                          run ``make check-handoff-sdc``, which compares them with the
                                          built top.
 hold of the top's timing model           none, because the model keeps only the longest
                                          clock-to-output paths (section 8)
+edge at the top's scan outputs           ``scan_out[32]`` to ``[36]``, the top's own chains, end at
+                                         the spine's east end and reach their west-edge pins with
+                                         0.45 to 1.11 ns edges at SS (run full-03's routed top). The
+                                         sign-off sets its slew limit on the cells' pins only; shift
+                                         timing passes at 10 ns. The chains' last flops are not yet
+                                         placed near those pins.
 =======================================  ===========================================================

@@ -18,7 +18,7 @@ database with ``flow/scripts/views.tcl``, the abstract in a session of its own
 and each model in a session that holds its corner alone. The netlist, the
 functional SDC and the SPEF of each corner are copied beside them. The figures
 below are those of the views of run full-03, the tile with the two-entry output
-stage.
+stage; run full-04 wrote the same views from the same tile.
 
 The top's sign-off of run full-01 compared the views of that run with the
 layout and with each other. It found no difference between the LEF and the one
@@ -159,7 +159,13 @@ supply pins in Liberty         ``VDD`` and ``VSS`` are plain inputs of zero capa
 design rules at the pins       no ``max_transition`` or ``max_capacitance``, so the top's
                                electrical check sees no limit at a tile pin
 input transition               setup and hold are single values at the transition of the SDC's
-                               driver. A slower edge from the top is not modelled.
+                               driver, with that driver's delay inside them. A slower edge from
+                               the top is not modelled: in run full-04 a 357 ps edge at
+                               ``cfg_rows[0]`` of ``u_tile0``, through the input's hold buffer,
+                               cost 110 ps of setup that the model did not show (flat timing
+                               -16.0 ps at SS), and the driver's delay made the hold value of
+                               ``unload_valid`` 8.3 ps too small at FF (flat timing -9.5 ps).
+                               Design review, items C8 and C9.
 internal paths                 register-to-register paths inside the tile are closed by the
                                tile's own sign-off, and are seen across the levels only by the
                                project's flat timing script. In run full-01, on models written

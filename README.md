@@ -12,74 +12,88 @@ AHB-Lite register block on a 250 MHz fabric clock.
 
 <img src="doc/images/galatea_cds_routed.png" alt="Routed top" width="640">
 
-The routed top of run full-01 (458.73 x 172.26 um, tile with one output
-entry): the eight tiles hatched, four to the south and four to the north of
-the spine, the bank ports at its east end, clock cells black, other logic
-grey. The top with the two-entry tile (472.554 x 175.500 um) has not been
-through its ECO and fill yet, so this picture is the last finished top; the placed top
-of run full-03 is in `doc/images/galatea_cds_placed.png` and the routed tile
-of run full-03 in `doc/images/cds_tile_routed.png`.
+The routed top of run full-04 (472.554 x 175.500 um): the eight tiles
+hatched, four to the south and four to the north of the spine, the bank ports
+at its east end, the banks' registers coloured, clock cells black, other
+logic grey. The routed tile is in `doc/images/cds_tile_routed.png`.
 
-## Release
+## Release 1.0
 
-Release 1.0 has not been made. It waits for a top routed from the current
-design and signed off, followed by `signoff run --release` on both levels;
-the tile's release run already passes (run full-03).
+Release 1.0 is the commit that added this section, tagged `release-1.0`.
+Its figures come from run full-04
+(`runs/full-04-release.rst`): `make -j2 signoff` from a clean checkout of
+674e4e8 in an empty build folder, brought forward to b9b930b (ECO stage only)
+before the top's ECO, then the top's sign-off record (commit 90d80ca) and
+`signoff run --release` on both levels from a checkout of 19a1ef6 on that
+build. The later commits up to the release change only documents and run
+records.
+
+- Contents: the RTL, benches and model; constraints of both modes; the flow;
+  the hand-off views that `make handoff` builds (table below); the
+  specification, interface, integration, power, tile abstract and design
+  review documents; run records.
+- Sign-off: SIGNOFF PASS at `cds_tile` (28 passed) and at `galatea_cds`
+  (30 passed) with `--release`; setup +23.1 ps / +15.7 ps at SS and hold
+  +5.5 ps / +5.5 ps at FF (tile / top); static drop 1.11% of the top's cells and 0.52% at the worst tile
+  instance, both levels summed; 73.76 mW in the drain burst at TT.
+- Open: the project's flat timing of both levels' netlists misses by 16.0 ps
+  of setup at SS and 9.5 ps of hold at FF on paths into the tiles, which the
+  sign-off times through the tile's views and passes (design review, items
+  C8 and C9). **The design passes its sign-off but is not closed: flat
+  timing, the more exact analysis, shows two real misses at the tiles'
+  inputs, so the release is not fit for tape-out until they are fixed.**
+  Further open items are listed under Status.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in `runs/`
-(table in `runs/index.rst`), each with its commit. Run full-03 is the
-closure run of the current design: `make signoff` from a clean checkout, its
-tile signed off and released; its top was being rebuilt when this file was
-last written (see Status). Run full-01 is the last full pass of the top, on
-the tile with one output entry.
+(table in `runs/index.rst`), each with its commit. Run full-04 is the
+release run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, drain burst | 96 codes per cycle | 96 | bench `+test=workload`, full-03 |
+| throughput, drain burst | 96 codes per cycle | 96 | bench `+test=workload`, full-04 |
 | output stage | two entries of 288 bits, both used | second entry written under every bank stall and catch-up, drained in order (tile bench, top bench) | tile-04 |
 | latency, port to port | fixed, at most 8 cycles | 5 cycles (6 with LANES = 12) with no hold | bench, RTL assertions |
-| tile cells | nearest 22,000 | 16,236 synthesized, 18,427 placed | full-03 |
-| tile outline | 1:2.5 at 52%, at most 4,700 um2 | 107.136 x 43.740 um (4,686 um2), 52.0%, core aspect 2.49 | full-03 |
-| tile setup at SS / hold at FF | 0 or better | +23.1 ps / +5.5 ps | full-03 |
-| tile clock tree | insertion within 600 ps, skew within 100 ps, slew 60 ps | 199.9 ps, 24.7 ps, 19.8 ps | full-03 |
-| tile static drop, own share | 1.0% | 0.16% | full-03 |
-| tile power, drain burst (TT) | -- | 6.50 mW | full-03 |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, also with `--release` (28 passed) | full-03 |
-| SLVT share | at most 32% | 1.8% of the die's cells (397 in each tile, from setup repair) | full-03 |
-| top outline | at most 83,500 um2 | 472.554 x 175.500 um (82,933 um2) | full-03 |
-| top channels | at most 10 um | 8.064 um between tiles, 9.936 / 9.882 um west / east | full-03 |
-| top setup at SS / hold at FF | 0 or better | +3.7 ps / +2.6 ps on the one-entry tile; -15.4 ps / +5.5 ps on the current design after detailed routing, before its ECO | full-01, full-03 |
-| top static drop | 1.4% | 1.79% (VSS), 1.59% (VDD) at 10.8 um; 1.23% / 1.19% solved with the 5.4 um mesh on that database | full-01, ir-01 |
-| clock slew (sign-off, TT) | 60 ps | 60.10 ps at one hclk register; the leaf bound moved it to a leaf 4.7 um away | full-01, clock-01 |
-| flat timing across the levels | 0 or better | -2.8 ps setup at SS on the one-entry tile; the view then agreed with flat timing within 0.6 ps once fixed | full-01, flat-01 |
-| top sign-off | SIGNOFF PASS | **not run on the current design**; SIGNOFF OPEN on the one-entry tile | full-01 |
-| coverage | 90% lines and branches | tile 100% / 100%, top 99.6% / 99.1% | full-03, tile-04 |
-| mutants | 26 of 30, 14 of 20 in control | tile 28/30 and 20/20 (19/20 by the top bench alone), top 29/30 and 20/20 | full-03, tile-04 |
+| tile cells | nearest 22,000 | 16,236 synthesized, 18,427 placed | full-04 |
+| tile outline | 1:2.5 at 52%, at most 4,700 um2 | 107.136 x 43.740 um (4,686 um2), 52.0%, core aspect 2.49 | full-04 |
+| tile setup at SS / hold at FF | 0 or better | +23.1 ps / +5.5 ps | full-04 |
+| tile clock tree | insertion within 600 ps, skew within 100 ps, slew 60 ps | 199.9 ps, 24.7 ps, 19.8 ps | full-04 |
+| tile static drop, own share | 1.0% | 0.16% | full-04 |
+| top outline | at most 83,500 um2 | 472.554 x 175.500 um (82,933 um2) | full-04 |
+| top channels | at most 10 um | 8.064 um between tiles, 9.936 / 9.882 um west / east | full-04 |
+| top setup at SS / hold at FF | 0 or better | +15.7 ps / +5.5 ps | full-04 |
+| top static drop, own share | 1.4% | 1.11% (VSS), 0.82% (VDD) | full-04 |
+| static drop, tile instance, both levels | 2.4%; 3% at 1.25 times the power | worst 0.52% (`u_tile3`, VSS), 0.66% at 1.25 times; top cells 1.38% at 1.25 times | full-04 |
+| clock tree, flat across tiles and top | insertion within 600 ps, skew within 100 ps | 509.2 ps, 83.9 ps at SS | full-04 |
+| clock slew (sign-off, TT) | 60 ps | 37.9 ps | full-04 |
+| port skew of `clk` (SS) | 47.05 ps | 41.6 ps | full-04 |
+| data slew (SS) | 0.32 ns | 0.2876 ns | full-04 |
+| flat timing across the levels | 0 or better | **setup -16.0 ps at SS, hold -9.5 ps at FF (func) and -2.6 ps (shift), all into the tiles** | full-04 |
+| SLVT share | at most 32% | 1.9% of 184,163 cells | full-04 |
+| power, drain burst (TT) | -- | 73.76 mW, 6.50 mW of it in each tile | full-04 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels with `--release` (tile 28 passed, top 30 passed) | full-04 |
+| coverage | 90% lines and branches | tile 100% / 100%, top 99.6% / 99.1% | full-04 |
+| mutants | 26 of 30, 14 of 20 in control | tile 28/30 and 20/20 (19/20 by the top bench alone), top 29/30 and 20/20 | full-04, tile-04 |
 
 ## Status
 
-The design is **not signed off**. The tile with its two-entry output stage
-gives SIGNOFF PASS, also in a release run (run full-03). The top has not been
-signed off on the current design: after the denser M7 straps of the first
-attempt blocked the spine's routing, its closure run was rebuilt from the
-floorplan and reached the end of detailed routing (6 signal-to-supply markers,
-setup -15.4 ps at SS, hold +5.5 ps at FF) and its ECO stage when this file was
-last written. Figures come from the runs that the table names; the status is
-that of the last commit.
+Both levels give **SIGNOFF PASS** in their release runs (run full-04), and
+`signoff/pending` is empty. Flat timing of the two levels' netlists, a project
+script of `make signoff`, still misses on paths into the tiles, so the
+closure is not complete. Figures come from run full-04 (commits 674e4e8 to
+19a1ef6, see Release 1.0); the status is that of the last commit.
 
 Closed:
 
 - specification, interface and design review (`doc/`), with the reviews'
   findings R1 to R12, S1 to S5, O1 to O7 (the two-entry output stage) and the
-  misses of the first full pass C1 to C7, each with its fix and its test or
-  run;
+  misses C1 to C10 of the full runs, each with its fix or its status and its
+  test or run;
 - the two-entry output stage that the requirements name: the output stage
   stops on the hold of the current edge and the pipeline two edges later, so
   the second entry takes the word that stage S delivers while a hold keeps the
-  head's slot, and the `hold` pin reaches only the output stage; the top is
-  unchanged (run tile-04);
+  head's slot, and the `hold` pin reaches only the output stage (run tile-04);
 - reference model, the self-checking top bench (12 runs) and a tile bench
   whose model of the output stage checks every send and fails when the second
   entry is never written; signoff design, bench, coverage and mutants pass at
@@ -87,47 +101,52 @@ Closed:
   stall, catch-up and random runs pass;
 - one flow script per stage for both levels, with each level's differences in
   its settings; the tile's port buffers before placement; SLVT only in setup
-  repair; an ECO stage on the routed database of each level;
-- the tile from a clean checkout to GDS and its views, with SIGNOFF PASS and a
-  passing release run (run full-03);
-- the diagnoses of the first full pass's misses: the top's drop (run ir-01),
-  the tile view against flat timing (run flat-01, now within 0.6 ps on the
-  failing path), the 92 um `hclk` leaf (run clock-01), and the configuration
-  nets' slew (margins at placement and in the ECO);
+  repair; an ECO stage on the routed database of each level that repairs
+  setup and slew on extracted wires and clears the router's markers at the
+  strap stacks;
+- both levels from a clean checkout to GDS and views with SIGNOFF PASS in
+  their release runs (run full-04); the top's static drop (1.11% against
+  1.4%), `hclk` clock slew (37.9 ps) and data slew (0.2876 ns), which run
+  full-01 missed, now pass;
+- the project's scripts of run full-04: scan shift through all 37 chains,
+  four-state reset, clock insertion and skew flat across the levels, the drop
+  of each tile instance, Vt mix, utilization and both floorplan checks pass;
 - hand-off: `make handoff` builds the tile's and the top's GDS, LEF, Liberty
-  at SS, TT and FF, netlists, SPEF and the top's stand-alone SDCs, and
-  `make check-handoff-sdc` compares them with the sign-off (within 0.12 ps on
-  run full-01's top); integration notes, power and bump notes, the tile
-  abstract note and the drop table's generator (`doc/`).
+  at SS, TT and FF, netlists, SPEF and the top's stand-alone SDCs, whose
+  clock figures are run full-04's; `make check-handoff-sdc` gives the
+  sign-off's slacks within 0.067 ps; integration notes, power and bump notes
+  with the static drop table, and the tile abstract note (`doc/`).
 
 Open:
 
-- the top on the current design: routing, ECO, GDS and `signoff run`; then
-  flat timing, the cross-level clock check, the drop of each tile instance and
-  the static drop table from that run;
-- the fixes of the top's misses (drop, `hclk` clock slew, data slew, flat
-  setup) are in the flow but not yet judged by the sign-off; `signoff/pending`
-  lists nothing, because no run of the current design has failed them;
-- the top's M7 straps stay at 10.8 um and only the mesh was halved: on run
-  full-01's database that solved to 1.23% (VSS) and 1.19% (VDD) against the
-  1.4% share, less margin than the 0.59% of both at 5.4 um, which the routing
-  could not afford;
-- the stand-alone SDCs and interface section 7 carry run full-01's clock
-  insertion and spread, and the tile's views assume run full-01's clock edge
-  at the tile pins (`TILE_CLOCK_SLEW`); both follow the top once it is routed;
-- release 1.0 and `signoff run --release` of the top;
+- flat timing (design review, C8 and C9): setup -16.0 ps at SS from
+  `cfg_rows[0]_reg` into `u_tile0`, where the top's wire brings a 357 ps edge
+  to the tile's pin and through its input hold buffer, and hold -9.5 ps at FF
+  from `unload2_valid` into `u_tile2/miss_reg` (-2.6 ps in shift mode), where
+  the view's hold value held the SDC's driving cell and the tile's capture
+  register is clocked 62 ps after the block's mean register arrival. Views
+  with a stated input edge, a slew limit on each input and a hold guard are
+  on trial (run full-05, not finished when this was written); the unload interface's hold at the
+  tiles' registers needs delay inside the tile or on the top's side;
+- the tile's views assume run full-01's clock edge at the tile pins
+  (`TILE_CLOCK_SLEW`); flat timing covers the difference;
 - the sign-off's DRC judges only the windows it draws (36 of 55 on the tile,
-  166 of 828 on the top of run full-01);
+  173 of 864 on the top in run full-04);
 - weaknesses: the placement and global-placement scripts of the two levels
   stay separate, and the tile bench repeats the top bench's reference
-  computation (`duplicates` pairs both); the tile's timing model keeps only
-  maximum arrivals, so hold through the view is optimistic (flat timing
-  covers it); the top's Liberty model serves setup only; one `bankB_ready`
-  drop holds every tile for 3 cycles; the SS, TT and FF SPEFs are equal apart
-  from their date, because the kit's rules hold one model.
+  computation (`duplicates` pairs both); the top's Liberty model serves setup
+  only; one `bankB_ready` drop holds every tile for 3 cycles; the SS, TT and
+  FF SPEFs are equal apart from their date, because the kit's rules hold one
+  model; the top's own scan outputs `scan_out[32]` to `[36]` reach their
+  west-edge pins with 0.45 to 1.11 ns edges at SS, which the sign-off does
+  not judge at ports; three mutants survive within the limits and still
+  want a test that kills them: at the top, the address counter's reset
+  condition held at 1 in `u_tile7`; at the tile, `reset` removed from a
+  gated register's clock enable, and a clock gate's test enable held at 1
+  on the second output entry (run full-04's release runs).
 
 The die is 472.554 x 175.500 um (82,933 um2) with tiles of 107.136 x 43.740 um
-(run full-03).
+(run full-04).
 
 ## Hand-off views
 
@@ -180,7 +199,8 @@ Both levels are built by the same stage scripts (`flow/scripts`), with each
 level's differences in its settings (`flow/config.mk` for the tile,
 `flow/galatea_cds/top.mk` for the top).
 
-`make -j2 signoff` took 2 h 22 min on 15 cores for run full-01. Its log ends
+`make -j2 signoff` took about 3 h 10 min for run full-04 on seven cores,
+with trials running beside it. Its log ends
 on `N passed, N failed`; the tile's sign-off runs while the top is built when
 make is given `-j2`. A sign-off whose figures moved since `runs/signoff.csv`
 fails its `record` check; the figures are then written by a run of their own
