@@ -19,8 +19,7 @@ logic grey. The routed tile is in `doc/images/cds_tile_routed.png`.
 
 ## Release 1.0
 
-Release 1.0 is the commit that added this section, tagged `release-1.0`.
-Its figures come from run full-04
+Release 1.0 is commit 156c4e2 (tag `release-1.0`). Its figures come from run full-04
 (`runs/full-04-release.rst`): `make -j2 signoff` from a clean checkout of
 674e4e8 in an empty build folder, brought forward to b9b930b (ECO stage only)
 before the top's ECO, then the top's sign-off record (commit 90d80ca) and
