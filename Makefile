@@ -121,7 +121,9 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb flow/scripts/stream.py
 # Each timing view comes from a session that holds its own corner alone.
 $(TILE_VIEWS)/cds_tile_%.lib: $(TILE)/6_final.odb flow/scripts/views.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,$(TILE),7_views_$*,env $(TILE_ENV) FLOW_CORNERS=$* \
-	    VIEW_CLOCK_SLEW="$(TILE_CLOCK_SLEW)" $(OPENROAD) flow/scripts/views.tcl)
+	    VIEW_CLOCK_SLEW="$(TILE_CLOCK_SLEW)" VIEW_INPUT_SLEW="$(TILE_INPUT_SLEW)" \
+	    VIEW_INPUT_SLEW_LIMIT=$(TILE_INPUT_SLEW_LIMIT) VIEW_HOLD_GUARD=$(TILE_HOLD_GUARD) \
+	    $(OPENROAD) flow/scripts/views.tcl)
 
 $(TILE_VIEWS)/cds_tile.lef: $(TILE)/6_final.odb flow/scripts/views.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,$(TILE),7_views,env $(TILE_ENV) FLOW_CORNERS=SS VIEW=abstract \

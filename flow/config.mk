@@ -160,6 +160,8 @@ export ROUTE_KEEP_MARKERS     = 0
 # keeps the cell's footprint and pins, so it moves nothing.
 export ECO_SETUP_MARGIN       = 10
 export ECO_SLEW_MARGIN        = 10
+# The kit cells' slew limit (ps), their Liberty's default_max_transition
+export ECO_SLEW_LIMIT         = 320
 export ECO_KEEP_OUT           = 0.5
 export ECO_KEEP_OUT_Y         = 1.08
 export ECO_STRAP_LAYER        = M7
@@ -186,3 +188,18 @@ export CELL_GDS               = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap
 # by corner: the slowest of the eight on the routed top of run full-01. The
 # flat timing covers what a different edge on a later tree changes.
 export TILE_CLOCK_SLEW        = SS 46.7 TT 39.9 FF 37.1
+
+# Data inputs of the tile's timing views, on trial (run full-05): the edge
+# (ps by corner) at which the model's single setup and hold values are
+# taken, with no driving cell; the slew limit (ps) that each input then
+# carries, which the top repairs to and its sign-off judges; and the guard
+# (ps) added to each hold value for what the model leaves out (views.tcl
+# gives the figures of run full-03). A fast edge keeps hold on the safe
+# side; the limit bounds the setup that a slower edge costs. Left empty,
+# the views are written as in release 1.0, with the SDC's driving cell on
+# every data input. Run full-05 was built with these values (the same on
+# make's command line):
+#   TILE_INPUT_SLEW="SS 10 TT 10 FF 10" TILE_INPUT_SLEW_LIMIT=100 TILE_HOLD_GUARD=15
+export TILE_INPUT_SLEW        =
+export TILE_INPUT_SLEW_LIMIT  =
+export TILE_HOLD_GUARD        =

@@ -103,6 +103,19 @@ proc stronger_cell {master need} {
     return [expr {$best ne {} ? $best : $strongest}]
 }
 
+# An instance by the name that a timing report prints: as printed, without
+# its escapes, or with its brackets escaped, as the database may hold it.
+proc find_instance {block name} {
+    foreach candidate [list $name [string map {\\ {}} $name] \
+            [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
 # Max-slew report lines as a dict: pin -> {limit slew}, the worst of each pin.
 proc slew_report {args} {
     sta::redirect_string_begin
@@ -125,16 +138,15 @@ proc slew_report {args} {
 # of a net that it would change by its own estimate, and in run full-03 it
 # left a configuration net of about 200 um at 324.5 ps against 320.
 proc size_slow_drivers {block margin} {
-    set worst [slew_report]
-    if {[dict size $worst] == 0} {
-        error "no max-slew figure in the timing report"
-    }
-    set limit [lindex [dict get $worst [lindex [dict keys $worst] 0]] 0]
+    # The kit cells' limit less the margin is set on the whole design; a
+    # pin with a tighter limit of its own (a hardened level's input) keeps
+    # that one, and each pin is sized for the limit that the report gives it.
+    set limit $::env(ECO_SLEW_LIMIT)
     set target [expr {$limit * (1.0 - $margin / 100.0)}]
     set_max_transition $target [current_design]
     set sized {}
     dict for {pin figures} [slew_report -violators] {
-        set slew [lindex $figures 1]
+        lassign $figures pin_target slew
         set separator [string last / $pin]
         if {$separator < 0} {
             # A port: the limit is set on the kit cells' pins, and the
@@ -144,13 +156,13 @@ proc size_slow_drivers {block margin} {
             puts "slew [format %.1f $slew] ps at port $pin, left as it is"
             continue
         } else {
-            set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$separator - 1}]]]]
+            set inst [find_instance $block [string range $pin 0 [expr {$separator - 1}]]]
             if {$inst eq "NULL"} {
                 error "slew at $pin, whose instance is not in the database"
             }
-            if {[[$inst getMaster] isBlock]} {
-                # A hardened level's input: the sign-off sets no slew limit
-                # there, and the driver's own pin is judged where it stands.
+            if {[[$inst getMaster] isBlock] && $pin_target >= $target} {
+                # A hardened level's pin whose view sets no limit of its own:
+                # the sign-off judges the driver's pin where it stands.
                 continue
             }
             set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
@@ -175,7 +187,7 @@ proc size_slow_drivers {block margin} {
             puts "slew [format %.1f $slew] ps at $pin: driver [$inst getName] ($master) has no family to size in"
             continue
         }
-        set need [expr {[lindex [cell_drive $master] 1] * $slew / $target}]
+        set need [expr {[lindex [cell_drive $master] 1] * $slew / $pin_target}]
         set stronger [stronger_cell $master $need]
         if {$stronger eq {}} {
             puts "slew [format %.1f $slew] ps at $pin: $master is the strongest of its family"
