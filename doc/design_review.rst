@@ -397,11 +397,16 @@ run that covers it.
        with the SDC's BUFx2 at the pin; nothing bounded the edge there,
        since the kit's slew limit applies to its cells' pins.
      - high
-     - Under trial (run full-05): the tile's views take each data input at
-       a 10 ps edge without a driving cell and give it a max_transition of
-       100 ps, which the top's repair meets and its sign-off judges.
+     - Open. Tried in run full-05: the tile's views take each data input
+       at a 10 ps edge without a driving cell and give it a max_transition
+       of 100 ps (settings ``TILE_INPUT_SLEW`` and
+       ``TILE_INPUT_SLEW_LIMIT``, empty by default). The top then held the
+       pin to a 20 ps edge and the hold buffer to 82 ps, but its repair
+       buffers lengthened the route, and flat timing read -11.5 ps. The
+       path carries a configuration word, which changes only at a frame's
+       commit: a registered copy near the tile columns is the next step.
      - open
-     - ``make flat-timing`` (run full-04: the same -16.1 ps)
+     - ``make flat-timing`` (run full-04: -16.0 ps; run full-05: -11.5 ps)
    * - C9
      - Flat timing missed hold by 9.4 ps at FF from ``unload2_valid`` into
        ``u_tile2/miss_reg`` (run full-03), where the view read +12.7 ps.
@@ -415,15 +420,16 @@ run that covers it.
        not hold at the tiles' capture registers.
      - high
      - Open. With the views of C8 and a guard of 15 ps on their hold values
-       (run full-05) the top's hold repair stopped 15.7 ps short on
-       ``unload_valid`` at every tile (RSZ-0064 after global routing),
-       although that pin has 124 ps of setup slack at SS; why the resizer
-       stops there is not yet found. Delay cells put in by
+       (run full-05, ``TILE_HOLD_GUARD``) flat timing read -4.5 ps, but the
+       top's hold repair stopped 15.7 ps short on ``unload_valid`` at every
+       tile (RSZ-0064 after global routing), although that pin has 124 ps
+       of setup slack at SS, and the top's sign-off failed hold by 9.6 ps;
+       why the resizer stops there is not yet found. Delay cells put in by
        ``insert_buffer -load_pins`` on the pins that the repair leaves, or
        hold buffers inside the tile on the short paths from its unload
        inputs, are the next steps.
      - open
-     - ``make flat-timing`` (run full-04: the same -9.4 ps)
+     - ``make flat-timing`` (run full-04: -9.5 ps; run full-05: -4.5 ps)
    * - C10
      - After the top's ECO two M3 spacing markers stayed on one net under
        an M7 strap (run full-03), one row above the keep-out that the ECO

@@ -325,9 +325,10 @@ Item                            Run full-04                                 Caus
 ==============================  ==========================================  ==========================================
 setup into the tiles, SS        -16.0 ps from ``cfg_rows[0]_reg`` into      the edge reaches the tile's pin at 357 ps
                                 ``u_tile0/u_control.accepting_reg``; the    and passes the input's hold buffer; the
-                                sign-off on the views reads +93 ps          view is one figure at a fast edge. Views
-                                                                            with a slew limit on each input are on
-                                                                            trial (run full-05).
+                                sign-off on the views reads +93 ps          view is one figure at a fast edge. A
+                                                                            registered copy of the configuration
+                                                                            words near the tiles is the next step
+                                                                            (run full-05 tried a slew limit).
 hold into the tiles, FF         -9.5 ps from ``unload2_valid`` into         the view's hold value held the SDC's
                                 ``u_tile2/miss_reg`` (func), -2.6 ps in     driving cell (8.3 ps); the port reference
                                 shift; the sign-off reads +12.7 ps          and the tile's late capture registers

@@ -123,10 +123,12 @@ Open:
   to the tile's pin and through its input hold buffer, and hold -9.5 ps at FF
   from `unload2_valid` into `u_tile2/miss_reg` (-2.6 ps in shift mode), where
   the view's hold value held the SDC's driving cell and the tile's capture
-  register is clocked 62 ps after the block's mean register arrival. Views
-  with a stated input edge, a slew limit on each input and a hold guard are
-  on trial (run full-05, not finished when this was written); the unload interface's hold at the
-  tiles' registers needs delay inside the tile or on the top's side;
+  register is clocked 62 ps after the block's mean register arrival. A
+  trial of views with a stated input edge, a slew limit on each input and a
+  hold guard (run full-05, settings left empty) took flat timing to -11.5 ps
+  and -4.5 ps but made the top's own hold repair stop short; registered
+  copies of the configuration words near the tile columns and hold delay at
+  the tiles' unload inputs are the next steps;
 - the tile's views assume run full-01's clock edge at the tile pins
   (`TILE_CLOCK_SLEW`); flat timing covers the difference;
 - the sign-off's DRC judges only the windows it draws (36 of 55 on the tile,
