@@ -25,7 +25,10 @@ Release 1.0 is commit 156c4e2 (tag `release-1.0`). Its figures come from run ful
 before the top's ECO, then the top's sign-off record (commit 90d80ca) and
 `signoff run --release` on both levels from a checkout of 19a1ef6 on that
 build. The later commits up to the release change only documents and run
-records.
+records. After the release, commit 8c55bf5 added the trial settings of the
+tile's views (empty by default, which writes release 1.0's views) and the
+ECO's per-pin slew targets (the same 7 drivers on run full-04's top), and
+run full-05 recorded the trial.
 
 - Contents: the RTL, benches and model; constraints of both modes; the flow;
   the hand-off views that `make handoff` builds (table below); the
