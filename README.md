@@ -36,8 +36,9 @@ run full-05 recorded the trial.
   review documents; run records.
 - Sign-off: SIGNOFF PASS at `cds_tile` (28 passed) and at `galatea_cds`
   (30 passed) with `--release`; setup +23.1 ps / +15.7 ps at SS and hold
-  +5.5 ps / +5.5 ps at FF (tile / top); static drop 1.11% of the top's cells and 0.52% at the worst tile
-  instance, both levels summed; 73.76 mW in the drain burst at TT.
+  +5.5 ps / +5.5 ps at FF (tile / top); static drop 1.11% of the top's
+  cells and 0.52% at the worst tile instance, both levels summed; 73.76 mW
+  in the drain burst at TT.
 - Open: the project's flat timing of both levels' netlists misses by 16.0 ps
   of setup at SS and 9.5 ps of hold at FF on paths into the tiles, which the
   sign-off times through the tile's views and passes (design review, items
@@ -143,11 +144,12 @@ Open:
   FF SPEFs are equal apart from their date, because the kit's rules hold one
   model; the top's own scan outputs `scan_out[32]` to `[36]` reach their
   west-edge pins with 0.45 to 1.11 ns edges at SS, which the sign-off does
-  not judge at ports; three mutants survive within the limits and still
+  not judge at ports; mutants that survive within the limits and still
   want a test that kills them: at the top, the address counter's reset
   condition held at 1 in `u_tile7`; at the tile, `reset` removed from a
-  gated register's clock enable, and a clock gate's test enable held at 1
-  on the second output entry (run full-04's release runs).
+  gated register's clock enable, a clock gate's test enable held at 1 on
+  the second output entry, and, by the top bench alone, `frame_start`
+  inverted in the tile control's rotate logic (run full-04's release runs).
 
 The die is 472.554 x 175.500 um (82,933 um2) with tiles of 107.136 x 43.740 um
 (run full-04).
