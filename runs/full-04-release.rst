@@ -128,7 +128,12 @@ shift   FF      +775.2 / +7,442.6          -2.6 / -2.6
 The misses are those of run full-03 on the same paths (run record full-03,
 section 3; design review, items C8 and C9): a 357 ps edge at
 ``u_tile0/cfg_rows[0]`` through the tile's input hold buffer, and the hold
-of ``unload_valid`` into ``u_tile2/miss_reg``. The sign-off, which times the
+of ``unload_valid`` into ``u_tile2/miss_reg``. Setup misses at two
+endpoints, both reached from ``cfg_rows[0]_reg`` in ``u_tile0``
+(``u_control.accepting_reg`` and ``unload_ready_reg``, TNS -31.9 ps). Hold
+at FF misses at ``miss_reg`` and ``u_control.miss_wait[1]_reg`` of tiles
+2, 3 and 7 and further tiles, all reached from their ``unload_valid`` input
+port (-9.5 to -7.0 ps among the reported paths, TNS -68.9 ps). The sign-off, which times the
 tiles through their views, passes both paths.
 
 5. Record and release
