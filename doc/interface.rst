@@ -362,4 +362,7 @@ With the neighbours clocked so, a bank write launched by this block has the
 470 ps budget before the bank's capture edge, and an unload word launched by
 the array may change at the block's own edge without a hold failure. A
 neighbour clocked near the ``clk`` pin edge would instead see bank writes fail
-setup and unload captures fail hold.
+setup and unload captures fail hold. In flat timing of run full-04 the unload
+side does not yet keep this promise at the tiles' own capture registers: the
+register behind ``unload_valid`` (``miss_reg``) is clocked 62 ps after the
+mean at FF, and hold misses there by up to 9.5 ps (design review, item C9).
