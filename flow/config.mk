@@ -165,6 +165,11 @@ export ECO_SLEW_LIMIT         = 320
 export ECO_KEEP_OUT           = 0.5
 export ECO_KEEP_OUT_Y         = 1.08
 export ECO_STRAP_LAYER        = M7
+# Cells beside named input pins of a hardened level (eco.tcl); none by default
+export ECO_EDGE_PINS          =
+export ECO_EDGE_BUFFER        = BUFx4f_ASAP7_75t_$(PRIMARY_VT)
+export ECO_HOLD_PINS          =
+export ECO_HOLD_CELL          = HB2xp67_ASAP7_75t_$(PRIMARY_VT)
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -231,6 +231,37 @@ if {[sta::worst_slack -min] < 0} {
     repair_hold
 }
 
+# Cells beside a hardened level's input pins that flat timing names, where
+# the level's view cannot show the miss: ECO_EDGE_PINS get ECO_EDGE_BUFFER,
+# which gives the pin a sharp edge after a long wire, and ECO_HOLD_PINS get
+# ECO_HOLD_CELL, a delay ahead of a short path inside the level. Both lists
+# are empty by default (run full-06 tried them).
+proc boundary_cell {block pin cell prefix} {
+    set separator [string last / $pin]
+    set inst [find_instance $block [string range $pin 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+        error "boundary pin $pin: no such instance"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "boundary pin $pin: no such pin"
+    }
+    set box [$iterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name [string map {/ _ [ _ ] _ . _} $pin]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name ${prefix}_$name -net_name ${prefix}_${name}_net
+    puts "$cell ahead of $pin"
+}
+foreach pin $::env(ECO_EDGE_PINS) {
+    boundary_cell $block $pin $::env(ECO_EDGE_BUFFER) edge
+}
+foreach pin $::env(ECO_HOLD_PINS) {
+    boundary_cell $block $pin $::env(ECO_HOLD_CELL) delay
+}
+
 # A marker between a signal and a supply is a signal wire that meets a
 # strap's via stack: its pins lie under the stack's column, whose pads on
 # the lower layers repeat at every rail. The signal's cells there move out
