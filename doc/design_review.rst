@@ -405,8 +405,13 @@ run that covers it.
        buffers lengthened the route, and flat timing read -11.5 ps. The
        path carries a configuration word, which changes only at a frame's
        commit: a registered copy near the tile columns is the next step.
+       Tried in run full-06: a BUFx4f beside ``u_tile0/cfg_rows[0]``, put in
+       by the ECO (``ECO_EDGE_PINS``), sharpens the edge and flat setup
+       passes (+3.9 ps worst, +13.8 ps into the tiles); not yet in a
+       signed-off build.
      - open
-     - ``make flat-timing`` (run full-04: -16.0 ps; run full-05: -11.5 ps)
+     - ``make flat-timing`` (run full-04: -16.0 ps; run full-05: -11.5 ps;
+       run full-06: +3.9 ps)
    * - C9
      - Flat timing missed hold by 9.4 ps at FF from ``unload2_valid`` into
        ``u_tile2/miss_reg`` (run full-03), where the view read +12.7 ps.
@@ -429,7 +434,12 @@ run that covers it.
        hold buffers inside the tile on the short paths from its unload
        inputs, are the next steps.
      - open
-     - ``make flat-timing`` (run full-04: -9.5 ps; run full-05: -4.5 ps)
+       Tried in run full-06: an HB2xp67 beside each tile's
+       ``unload_valid``, put in by the ECO (``ECO_HOLD_PINS``), closes
+       those paths; flat hold then misses by 1.6 ps at FF on a few
+       ``unload_data`` inputs, which the next round gives the same cell.
+     - ``make flat-timing`` (run full-04: -9.5 ps; run full-05: -4.5 ps;
+       run full-06: -1.6 ps)
    * - C10
      - After the top's ECO two M3 spacing markers stayed on one net under
        an M7 strap (run full-03), one row above the keep-out that the ECO

@@ -326,14 +326,14 @@ Item                            Run full-04                                 Caus
 setup into the tiles, SS        -16.0 ps from ``cfg_rows[0]_reg`` into      the edge reaches the tile's pin at 357 ps
                                 ``u_tile0/u_control.accepting_reg``; the    and passes the input's hold buffer; the
                                 sign-off on the views reads +93 ps          view is one figure at a fast edge. A
-                                                                            registered copy of the configuration
-                                                                            words near the tiles is the next step
-                                                                            (run full-05 tried a slew limit).
+                                                                            buffer beside the pin passed flat
+                                                                            setup in trial run full-06.
 hold into the tiles, FF         -9.5 ps from ``unload2_valid`` into         the view's hold value held the SDC's
                                 ``u_tile2/miss_reg`` (func), -2.6 ps in     driving cell (8.3 ps); the port reference
                                 shift; the sign-off reads +12.7 ps          and the tile's late capture registers
-                                                                            make the rest. The unload interface
-                                                                            needs hold delay at the tiles' inputs.
+                                                                            make the rest. Delay cells beside each
+                                                                            ``unload_valid`` left -1.6 ps on a few
+                                                                            ``unload_data`` inputs (run full-06).
 ==============================  ==========================================  ==========================================
 
 The items of the following table are left open or unchecked by the flow.

@@ -35,6 +35,7 @@ full-03   198c279 (f)   sign-off   +14.6 (t)     0         +5.8        0        
 full-04   674e4e8 (f)   release    +23.1         0         +5.5        0         0       2,639
 full-04   674e4e8 (f)   release    +15.7 (t)     0         +5.5        0         0       42,764 (t)
 full-05   8c55bf5 (v)   final      +7.1 (t)      0         -9.6        0         0       42,851 (t)
+full-06   c482f38 (b)   ECO        +5.6 (t)      0         +5.5        0         0       --
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
 (i) ideal clocks. (f) brought forward to later commits during the run, as
@@ -44,7 +45,11 @@ its flat timing of the two levels' netlists missed by 16.0 ps of setup and
 9.5 ps of hold on paths into the tiles (its record, section 4). (v) a
 trial of the tile's views with the settings that its record names, built
 before 8c55bf5 was committed; its top's sign-off failed hold on those
-views, and flat timing read -11.5 ps of setup and -4.5 ps of hold. Runs ir-01, flat-01 and clock-01 are
+views, and flat timing read -11.5 ps of setup and -4.5 ps of hold. (b) run
+full-04's routed top with boundary cells at ``u_tile0/cfg_rows[0]`` and the
+eight ``unload_valid`` pins in its ECO, fill and final stages; flat timing
+passed setup (+3.9 ps) and missed hold by 1.6 ps at FF on ``unload_data``
+inputs; the sign-off ran only slack, electrical and routing (pass). Runs ir-01, flat-01 and clock-01 are
 diagnoses on run full-01's databases and have no row. (t) the top, with the eight tiles; the first full-01 row
 is the tile. (e) built from 847ec72, its ECO and later stages from d42599c;
 final-stage figures. (r) with the top's own

@@ -28,7 +28,9 @@ build. The later commits up to the release change only documents and run
 records. After the release, commit 8c55bf5 added the trial settings of the
 tile's views (empty by default, which writes release 1.0's views) and the
 ECO's per-pin slew targets (the same 7 drivers on run full-04's top), and
-run full-05 recorded the trial.
+run full-05 recorded the trial; commit c482f38 added optional boundary
+cells to the ECO (lists empty by default) and run full-06 recorded their
+trial.
 
 - Contents: the RTL, benches and model; constraints of both modes; the flow;
   the hand-off views that `make handoff` builds (table below); the
@@ -130,9 +132,12 @@ Open:
   register is clocked 62 ps after the block's mean register arrival. A
   trial of views with a stated input edge, a slew limit on each input and a
   hold guard (run full-05, settings left empty) took flat timing to -11.5 ps
-  and -4.5 ps but made the top's own hold repair stop short; registered
-  copies of the configuration words near the tile columns and hold delay at
-  the tiles' unload inputs are the next steps;
+  and -4.5 ps but made the top's own hold repair stop short. Boundary cells
+  put in by the top's ECO (run full-06, lists empty by default), a buffer
+  beside `u_tile0/cfg_rows[0]` and a delay cell beside each `unload_valid`,
+  took flat setup to +3.9 ps and flat hold to -1.6 ps, now on a few
+  `unload_data` inputs; the next round gives those inputs the same cell and
+  runs `make signoff` from a clean checkout;
 - the tile's views assume run full-01's clock edge at the tile pins
   (`TILE_CLOCK_SLEW`); flat timing covers the difference;
 - the sign-off's DRC judges only the windows it draws (36 of 55 on the tile,
