@@ -165,10 +165,18 @@ export ECO_SLEW_LIMIT         = 320
 export ECO_KEEP_OUT           = 0.5
 export ECO_KEEP_OUT_Y         = 1.08
 export ECO_STRAP_LAYER        = M7
-# Cells beside named input pins of a hardened level (eco.tcl); none by default
-export ECO_EDGE_PINS          =
+# Input pins of a hardened level (the tiles, at the top), whose views
+# set no slew limit and take their values at the SDC's driving-cell edge:
+# an edge over ECO_PIN_SLEW_LIMIT (ps, slow corner) gets ECO_EDGE_BUFFER
+# beside the pin, and hold slack under ECO_PIN_HOLD_MARGIN (ps) gets
+# ECO_HOLD_CELL there, if setup keeps ECO_PIN_SETUP_RESERVE (ps). The
+# margin covers the 16.5 ps by which flat timing read such pins worse than
+# the views in run full-06 (eco.tcl); the slew limit is the edge that run
+# full-05's views were written for.
+export ECO_PIN_SLEW_LIMIT     = 100
 export ECO_EDGE_BUFFER        = BUFx4f_ASAP7_75t_$(PRIMARY_VT)
-export ECO_HOLD_PINS          =
+export ECO_PIN_HOLD_MARGIN    = 22
+export ECO_PIN_SETUP_RESERVE  = 80
 export ECO_HOLD_CELL          = HB2xp67_ASAP7_75t_$(PRIMARY_VT)
 
 # ----------------------------------------------------------------------------

@@ -91,8 +91,9 @@ flat-timing:
 	grep -h '^flat_timing ' $(CHECKS_DIR)/flat_timing/flat_*.log; \
 	exit $$status
 
-# Unload data past its budget fails setup into the tiles, and a tile SPEF
-# that does not exist stops the run.
+# Unload data past its budget fails setup into the tiles, a 20 ps slew
+# limit fails the slew count, and a tile SPEF that does not exist stops
+# the run.
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD_DIR)
 	@if env $(call flat_env,SS,func,tests/cases/flat_timing_late_unload.sdc,$(FLAT_BAD_DIR)) \
@@ -101,6 +102,12 @@ flat-timing-bad:
 	fi
 	grep -E '^(FAIL|setup into)' $(FLAT_BAD_DIR)/late_unload.log
 	grep -q '^FAIL setup' $(FLAT_BAD_DIR)/late_unload.log
+	@if env $(call flat_env,SS,func,tests/cases/flat_timing_tight_slew.sdc,$(FLAT_BAD_DIR)) \
+	        $(STA) flow/checks/flat_timing.tcl > $(FLAT_BAD_DIR)/tight_slew.log 2>&1; then \
+	    echo "flat_timing passed tests/cases/flat_timing_tight_slew.sdc, which must fail"; exit 1; \
+	fi
+	grep -E '^(FAIL|pins over)' $(FLAT_BAD_DIR)/tight_slew.log
+	grep -q '^FAIL slew' $(FLAT_BAD_DIR)/tight_slew.log
 	@if env $(call flat_env,SS,func,constraints/galatea_cds.func.sdc,$(FLAT_BAD_DIR)) \
 	        FLAT_TILE_SPEF=$(FLAT_BAD_DIR)/absent.spef \
 	        $(STA) flow/checks/flat_timing.tcl > $(FLAT_BAD_DIR)/missing_spef.log 2>&1; then \

@@ -163,6 +163,33 @@ set hold_worst  [ps [sta::worst_slack_cmd min]]
 set hold_tns    [ps [sta::total_negative_slack_cmd min]]
 
 # ----------------------------------------------------------------------------
+# Slew at every cell input of both levels
+# ----------------------------------------------------------------------------
+# The top's sign-off reads a tile as its view, whose inputs carry no slew
+# limit, so an edge that reaches a tile pin from a long wire of the top is
+# judged nowhere but here: it drives the tile's input cell, whose Liberty
+# limit stands in the flat netlist. Every pin over its limit is counted,
+# the worst ten are listed, and any one fails the check.
+proc slew_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set rows {}
+    set lines 0
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+            lappend rows [list $pin $limit $slew $slack]
+        } elseif {[regexp {VIOLATED} $line]} {
+            fail "slew report line not understood: $line"
+        }
+    }
+    return [lsort -real -index 3 $rows]
+}
+set slew_rows [slew_violations]
+set slew_count [llength $slew_rows]
+set slew_worst [expr {$slew_count ? [lindex $slew_rows 0 2] : "none"}]
+
+# ----------------------------------------------------------------------------
 # Paths across the tile boundary
 # ----------------------------------------------------------------------------
 
@@ -219,9 +246,14 @@ set figures [list \
     "setup into the tiles"      [dict get $boundary max,into,slack] \
     "setup out of the tiles"    [dict get $boundary max,out_of,slack] \
     "hold into the tiles"       [dict get $boundary min,into,slack] \
-    "hold out of the tiles"     [dict get $boundary min,out_of,slack]]
+    "hold out of the tiles"     [dict get $boundary min,out_of,slack] \
+    "slew over its limit"       $slew_worst]
 foreach {label value} $figures {
     puts [format "%-26s %10s ps" $label $value]
+}
+puts [format "%-26s %10d" "pins over their slew limit" $slew_count]
+foreach row [lrange $slew_rows 0 9] {
+    puts [format "  slew %7.1f ps, limit %6.1f ps at %s" [lindex $row 2] [lindex $row 1] [lindex $row 0]]
 }
 
 # ----------------------------------------------------------------------------
@@ -232,6 +264,10 @@ sta::redirect_file_begin $report
 puts "flat timing of galatea_cds, corner $corner, mode $mode"
 foreach {label value} $figures {
     puts [format "%-26s %10s ps" $label $value]
+}
+puts [format "%-26s %10d" "pins over their slew limit" $slew_count]
+foreach row $slew_rows {
+    puts [format "  slew %7.1f ps, limit %6.1f ps at %s" [lindex $row 2] [lindex $row 1] [lindex $row 0]]
 }
 foreach side {max min} {
     puts "\nworst $side paths"
@@ -255,6 +291,10 @@ if {$setup_worst < 0} {
 if {$hold_worst < 0} {
     lappend failed hold
     puts "FAIL hold: worst slack $hold_worst ps"
+}
+if {$slew_count > 0} {
+    lappend failed slew
+    puts "FAIL slew: $slew_count pins over their limit, worst $slew_worst ps"
 }
 # A level timed without parasitics leaves the check incomplete.
 foreach level {top tiles} {

@@ -219,23 +219,39 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Slew and capacitance are repaired on the extracted wires with a margin of
-# their own, then setup misses with a margin for the sign-off's extraction.
-# The cells that did not change stay where they are while the new and
-# resized ones are legalized.
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-size_slow_drivers $block $::env(ECO_SLEW_MARGIN)
-repair_setup $::env(ECO_SETUP_MARGIN)
-if {[sta::worst_slack -min] < 0} {
-    repair_hold
+# Input pins of the hardened levels (the tiles, at the top). A level's
+# view takes each setup and hold value at the SDC's driving-cell edge and
+# sets no slew limit on its inputs, so the repairs neither see a slow edge
+# at such a pin nor the hold that the flat netlist needs there. In run
+# full-04 the top brought 324 tile pins an edge over 100 ps at SS, up to
+# 993 ps after a 55 fF wire, into input cells whose limit is 320 ps (flat
+# timing); a 357 ps edge at u_tile0/cfg_rows[0] cost 110 ps of setup inside
+# the tile that the view did not show.
+proc hardened_inputs {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+                    || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                error "hardened input $name: [llength $pin] pins found in the timing graph"
+            }
+            lappend pins [list $name $pin]
+        }
+    }
+    return $pins
 }
 
-# Cells beside a hardened level's input pins that flat timing names, where
-# the level's view cannot show the miss: ECO_EDGE_PINS get ECO_EDGE_BUFFER,
-# which gives the pin a sharp edge after a long wire, and ECO_HOLD_PINS get
-# ECO_HOLD_CELL, a delay ahead of a short path inside the level. Both lists
-# are empty by default (run full-06 tried them).
+# A cell beside a hardened input pin, on the pin's net: ECO_EDGE_BUFFER to
+# give the pin a sharp edge, ECO_HOLD_CELL to delay it.
 proc boundary_cell {block pin cell prefix} {
     set separator [string last / $pin]
     set inst [find_instance $block [string range $pin 0 [expr {$separator - 1}]]]
@@ -253,13 +269,77 @@ proc boundary_cell {block pin cell prefix} {
     set name [string map {/ _ [ _ ] _ . _} $pin]
     insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
         -buffer_name ${prefix}_$name -net_name ${prefix}_${name}_net
-    puts "$cell ahead of $pin"
 }
-foreach pin $::env(ECO_EDGE_PINS) {
-    boundary_cell $block $pin $::env(ECO_EDGE_BUFFER) edge
+
+global_route -start_incremental
+
+# Each hardened input whose extracted edge at the slow corner is over
+# ECO_PIN_SLEW_LIMIT (ps) gets ECO_EDGE_BUFFER beside it first. The wire
+# ahead of the buffer then ends on a kit cell, whose limit the repairs
+# below judge and mend.
+set edge_count 0
+if {$::env(ECO_PIN_SLEW_LIMIT) ne ""} {
+    set slow {}
+    foreach entry [hardened_inputs $block] {
+        lassign $entry name pin
+        set slew [get_property $pin slew_max]
+        if {$slew > $::env(ECO_PIN_SLEW_LIMIT)} {
+            lappend slow [list $name $slew]
+        }
+    }
+    foreach entry [lsort -real -decreasing -index 1 $slow] {
+        lassign $entry name slew
+        boundary_cell $block $name $::env(ECO_EDGE_BUFFER) edge
+        puts [format "edge %6.1f ps at %s: %s beside it" $slew $name $::env(ECO_EDGE_BUFFER)]
+        incr edge_count
+    }
+    puts "$edge_count hardened inputs over $::env(ECO_PIN_SLEW_LIMIT) ps given an edge buffer"
 }
-foreach pin $::env(ECO_HOLD_PINS) {
-    boundary_cell $block $pin $::env(ECO_HOLD_CELL) delay
+
+# Slew and capacitance are repaired on the extracted wires with a margin of
+# their own, then setup misses with a margin for the sign-off's extraction.
+# The cells that did not change stay where they are while the new and
+# resized ones are legalized.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+size_slow_drivers $block $::env(ECO_SLEW_MARGIN)
+repair_setup $::env(ECO_SETUP_MARGIN)
+if {[sta::worst_slack -min] < 0} {
+    repair_hold
+}
+
+# Each hardened input whose hold slack is under ECO_PIN_HOLD_MARGIN (ps)
+# gets ECO_HOLD_CELL beside it, where its setup slack exceeds
+# ECO_PIN_SETUP_RESERVE (ps); one short of that is listed and left. Flat
+# timing reads such a pin some 16.5 ps worse than the view: 8.3 ps of the
+# driving cell that the view's hold value holds, the rest the port
+# reference and the tile's capture registers (run full-06, where
+# unload2_data[214] read +15.1 ps here and -1.6 ps flat).
+set hold_count 0
+if {$::env(ECO_PIN_HOLD_MARGIN) ne ""} {
+    set short {}
+    foreach entry [hardened_inputs $block] {
+        lassign $entry name pin
+        set hold [get_property $pin slack_min]
+        if {$hold < $::env(ECO_PIN_HOLD_MARGIN)} {
+            lappend short [list $name $hold [get_property $pin slack_max]]
+        }
+    }
+    foreach entry [lsort -real -index 1 $short] {
+        lassign $entry name hold setup
+        if {$setup <= $::env(ECO_PIN_SETUP_RESERVE)} {
+            puts [format "hold %6.1f ps at %s left: setup slack %.1f ps" $hold $name $setup]
+            continue
+        }
+        boundary_cell $block $name $::env(ECO_HOLD_CELL) delay
+        incr hold_count
+    }
+    foreach entry $short {
+        set name [lindex $entry 0]
+        puts [format "hold %6.1f -> %6.1f ps, setup %6.1f -> %6.1f ps at %s" [lindex $entry 1] \
+            [get_property [get_pins $name] slack_min] [lindex $entry 2] \
+            [get_property [get_pins $name] slack_max] $name]
+    }
+    puts "$hold_count hardened inputs under $::env(ECO_PIN_HOLD_MARGIN) ps of hold given a delay cell"
 }
 
 # A marker between a signal and a supply is a signal wire that meets a
@@ -427,5 +507,7 @@ report_design_area
 report_stage_figures 6_2_eco [list \
     "cells changed" [llength $changed] "" \
     "Vt swaps" $swapped "" \
+    "edge buffers at hardened inputs" $edge_count "" \
+    "delay cells at hardened inputs" $hold_count "" \
     "nets routed again" [llength $reroute] "" \
     "router markers" $markers ""]
