@@ -296,36 +296,6 @@ if {$::env(ECO_PIN_SLEW_LIMIT) ne ""} {
     puts "$edge_count hardened inputs over $::env(ECO_PIN_SLEW_LIMIT) ps given an edge buffer"
 }
 
-# Each output port whose extracted edge at the slow corner is over the kit
-# cells' target (ECO_SLEW_LIMIT less ECO_SLEW_MARGIN) gets ECO_EDGE_BUFFER
-# beside its pin, driving the port alone. The sign-off judges no port, but
-# the level above receives that edge: in run full-04 scan_out[35] was
-# driven from 469 um east of its west-edge pin, a 1,084 ps edge. The wire
-# ahead of the buffer then ends on a kit cell, which the repairs mend.
-set dbu [$block getDbUnitsPerMicron]
-set port_count 0
-set port_target [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-foreach port [all_outputs] {
-    set slew [get_property $port slew_max]
-    if {$slew <= $port_target} {
-        continue
-    }
-    set name [get_full_name $port]
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "output port $name is not in the database"
-    }
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set label [string map {[ _ ] _} $name]
-    insert_buffer -buffer_cell $::env(ECO_EDGE_BUFFER) -load_pins $port \
-        -location [list $x $y] -buffer_name port_edge_$label -net_name port_edge_${label}_net
-    puts [format "edge %6.1f ps at port %s: %s beside it" $slew $name $::env(ECO_EDGE_BUFFER)]
-    incr port_count
-}
-puts "$port_count output ports over [format %.1f $port_target] ps given an edge buffer"
-
 # Slew and capacitance are repaired on the extracted wires with a margin of
 # their own, then setup misses with a margin for the sign-off's extraction.
 # The cells that did not change stay where they are while the new and
@@ -539,6 +509,5 @@ report_stage_figures 6_2_eco [list \
     "Vt swaps" $swapped "" \
     "edge buffers at hardened inputs" $edge_count "" \
     "delay cells at hardened inputs" $hold_count "" \
-    "edge buffers at output ports" $port_count "" \
     "nets routed again" [llength $reroute] "" \
     "router markers" $markers ""]
