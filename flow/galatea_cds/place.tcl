@@ -16,6 +16,78 @@ set_routing_layers \
     -clock  $::env(MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
+# Edge buffers
+# ----------------------------------------------------------------------------
+# The tile's views take every input's setup and hold at the SDC's driving
+# cell and set no slew limit, so a long wire of the top into a tile pin was
+# judged nowhere: in run full-04, 324 tile pins had edges over 100 ps at SS
+# and 59 input cells inside the tiles read up to 993 ps against their
+# 320 ps limit in flat timing. A tile input whose driver lies more than
+# TOP_EDGE_DISTANCE away therefore gets the driving cell of the views
+# (TOP_TILE_INPUT_BUFFER) beside its pin, and an output port whose
+# estimated edge is over TOP_PORT_EDGE_SLEW gets TOP_PORT_EDGE_BUFFER
+# beside the port (scan_out[35] was driven from 469 um away, a 1,084 ps
+# edge). The bank ports read up to 134 ps here, before repair, and keep
+# their own buffers, so that their skew stays as it is. The wire ahead then ends on
+# a kit cell, which repair_design below buffers to the kit's limit. Clock
+# pins and tie nets are passed over.
+proc pin_centre {box} {
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc driver_distance {net box} {
+    # -1 for a net without a driving cell or driven by a tie cell
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        return -1
+    }
+    lassign [pin_centre $box] x y
+    lassign [pin_centre [[$driver getInst] getBBox]] driver_x driver_y
+    return [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+}
+
+set block [ord::get_db_block]
+set tile_edges 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin_name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $net eq "NULL" || $pin_name in $::env(TILE_CLOCKS)} {
+            continue
+        }
+        if {[driver_distance $net [$iterm getBBox]] > $::env(TOP_EDGE_DISTANCE)} {
+            set name [$inst getName]/$pin_name
+            insert_buffer -buffer_cell $::env(TOP_TILE_INPUT_BUFFER) -load_pins [get_pins $name] \
+                -location [pin_centre [$iterm getBBox]] \
+                -buffer_name tile_edge_[string map {/ _ [ _ ] _} $name]
+            incr tile_edges
+        }
+    }
+}
+estimate_parasitics -placement
+set port_edges 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [driver_distance $net [$bterm getBBox]] < 0} {
+        continue
+    }
+    set name [$bterm getName]
+    set slew [get_property [get_ports $name] slew_max]
+    if {$slew > $::env(TOP_PORT_EDGE_SLEW)} {
+        insert_buffer -buffer_cell $::env(TOP_PORT_EDGE_BUFFER) -load_pins [get_ports $name] \
+            -location [pin_centre [$bterm getBBox]] \
+            -buffer_name port_edge_[string map {[ _ ] _} $name]
+        puts [format "edge buffer at output port %s (%.1f ps)" $name $slew]
+        incr port_edges
+    }
+}
+puts "edge buffers: $tile_edges at tile inputs, $port_edges at output ports"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The configuration words cross the spine to all eight tiles and take

@@ -63,6 +63,16 @@ export TOP_MESH_PITCH    = 5.4
 export TOP_MAX_ROUTING_LAYER = M7
 export TOP_PLACE_DENSITY     = 0.6
 
+# Edge buffers beside tile inputs whose driver is farther than the
+# distance (um), and beside output ports whose edge at SS, estimated at
+# placement, is over the slew (ps). The tile input's buffer is the SDC's
+# driving cell, at which the tile's views take their values.
+export TOP_EDGE_DISTANCE     = 20
+export TOP_PORT_EDGE_SLEW    = 200
+export TOP_TILE_INPUT_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_PORT_EDGE_BUFFER  = BUFx4f_ASAP7_75t_$(PRIMARY_VT)
+export TILE_CLOCKS           = clk
+
 # Chains of the top's own flops: clock, chain count, first scan port. The
 # tile chains use scan_in and scan_out 0 to 31 inside the tiles.
 TOP_SCAN_CHAINS              = clk 4 32 hclk 1 36

@@ -222,11 +222,12 @@ foreach inst [$block getInsts] {
 # Input pins of the hardened levels (the tiles, at the top). A level's
 # view takes each setup and hold value at the SDC's driving-cell edge and
 # sets no slew limit on its inputs, so the repairs neither see a slow edge
-# at such a pin nor the hold that the flat netlist needs there. In run
-# full-04 the top brought 324 tile pins an edge over 100 ps at SS, up to
-# 993 ps after a 55 fF wire, into input cells whose limit is 320 ps (flat
-# timing); a 357 ps edge at u_tile0/cfg_rows[0] cost 110 ps of setup inside
-# the tile that the view did not show.
+# at such a pin nor the hold that the flat netlist needs there. The top's
+# placement puts the driving cell beside every tile input with a long wire
+# ahead; a pin still over the limit here gets a buffer as well. The new
+# wire ahead of it has no extracted parasitics, so this is a last resort:
+# on run full-04's routed top, 324 such buffers left 55 kit cells over
+# their slew limit in flat timing.
 proc hardened_inputs {block} {
     set pins {}
     foreach inst [$block getInsts] {
