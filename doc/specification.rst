@@ -1131,7 +1131,10 @@ Run                         Covers
 ``burst`` (tiles 2, 5)      no hold, one word every two cycles, fixed latency
 ``backpressure`` (1, 6)     hold patterns of the arbiter's global hold under bank stalls
 ``catchup`` (3, 4)          misses and the two-cycle catch-up steps of section 4.5
-``reset`` (7, 0)            ``rst_n`` in mid-stall with words in both entries
+``reset`` (7, 0)            ``rst_n`` in mid-stall with words in both entries, once for
+                            six cycles with a fixed word on ``unload_data``, after
+                            which ``out_data`` must hold that word's result until the
+                            next frame delivers (section 3.5)
 ``random`` (5)              all of the above at random
 ==========================  ===========================================================
 

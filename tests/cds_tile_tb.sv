@@ -23,6 +23,10 @@ module cds_tile_tb;
   // Cycles from the handshake cycle to the send cycle when no hold acts
   localparam int LATENCY = (LANES == 12) ? 6 : 5;
 
+  // rst_n cycles of the long reset. The reset copy clocks stages U to O at
+  // six edges, and a word on the unload bus needs five to reach the head.
+  localparam int FLUSH_RESET = 6;
+
   localparam int STALL_LENGTHS = 10;
   localparam int STALL_LENGTH [STALL_LENGTHS] = '{3, 3, 3, 3, 4, 5, 6, 8, 12, 21};
 
@@ -158,6 +162,8 @@ module cds_tile_tb;
   bit              start_request = 1'b0;
   int              reset_left   = 0;
   frame_config_t   next_config;
+  bit              reset_word_on = 1'b0;
+  logic [575:0]    reset_word;
 
   // Model: committed frame, hold samples H(n), H(n-1) and H(n-2), phases
   frame_config_t   frame;
@@ -192,6 +198,9 @@ module cds_tile_tb;
   int              first_send      = -1;
   int              last_send       = -1;
   int              sends_in_frame  = 0;
+  bit              flush_due       = 1'b0;
+  logic [287:0]    flush_result;
+  int              flush_checks    = 0;
 
   // ==========================================================================
   // Reporting
@@ -431,6 +440,15 @@ module cds_tile_tb;
     if (idle !== !frame_busy()) begin
       fail($sformatf("idle %b, expected %b", idle, !frame_busy()));
     end
+
+    // Head after a reset that clocked every data stage
+    if (flush_due) begin
+      if (out_data !== flush_result) begin
+        fail($sformatf("out_data %h after a %0d-cycle reset, expected %h from the word on unload_data",
+                       out_data, FLUSH_RESET, flush_result));
+      end
+      flush_checks++;
+    end
   endfunction
 
   // Moves at the edge that ends cycle n. start and reset are the pins that
@@ -535,6 +553,7 @@ module cds_tile_tb;
       if (frame_busy()) begin
         fail("frame start with words still in the tile");
       end
+      flush_due = 1'b0;
       clear_model();
       frame = next_config;
       armed = 1'b1;
@@ -642,6 +661,9 @@ module cds_tile_tb;
     drive_config(start);
     unload_valid = next_valid_value();
     unload_data = random_unload_word();
+    if (reset && reset_word_on) begin
+      unload_data = reset_word;
+    end
 
     handshake = unload_ready === 1'b1 && unload_valid;
     model_step(handshake, hold, start, reset);
@@ -794,7 +816,8 @@ module cds_tile_tb;
 
   // rst_n while a stall keeps words in both entries, then a clean frame
   task automatic test_reset();
-    int limit;
+    int            limit;
+    frame_config_t long_reset_setup;
     for (int round = 0; round < 6; round++) begin
       hold_mode = HOLD_STALL;
       hold_gap_max = 4;
@@ -829,6 +852,48 @@ module cds_tile_tb;
     reset_left = 2;
     wait_cycles(8);
     run_frame(make_config(25, 2, 0, 1'b0), "frame after a reset in mid-traffic");
+
+    // Long reset in mid-stall
+    // Reset clocks every data register, so the head's discarded word gives
+    // way to the result of the word held on unload_data, and it stays there
+    // until the next frame delivers. The beat select in reset is not
+    // specified for 12 lanes, so the check runs with 24 only.
+    if (LANES == 24) begin
+      hold_mode = HOLD_STALL;
+      hold_gap_max = 4;
+
+      // A small offset keeps most results off the clamp, where a stale word
+      // could still match.
+      long_reset_setup = make_config(12 + random_below(14), 4, random_below(32), random_below(2) == 1);
+      long_reset_setup.offset = 13'(random_below(64));
+      start_frame(long_reset_setup);
+      limit = cycle + 400;
+      while (!(head.word && second.word) && cycle < limit) begin
+        tick();
+      end
+      if (!(head.word && second.word)) begin
+        fail("long reset: both entries never held a word");
+      end
+
+      // The edge that first samples rst_n low can still load the unload
+      // register on ready, so the fixed word goes on the bus one edge later.
+      reset_word = random_unload_word();
+      reset_left = FLUSH_RESET;
+      tick();
+      reset_word_on = 1'b1;
+      wait_cycles(FLUSH_RESET - 1);
+      reset_word_on = 1'b0;
+      hold_plan.delete();
+      hold_mode = HOLD_NONE;
+      tick();
+      flush_result = expected_result(reset_word, frame.rotate, frame.mirror, frame.offset);
+      flush_due = 1'b1;
+      wait_cycles(6);
+      run_frame(random_config(13), "frame after a long reset");
+      if (flush_checks == 0) begin
+        fail("long reset: out_data was never checked after it");
+      end
+    end
   endtask
 
   // Everything at once
@@ -901,6 +966,7 @@ module cds_tile_tb;
       if (resets_full == 0 || resets_taking == 0) begin
         fail("reset: no reset met words in both entries or a handshake");
       end
+      $display("%s: out_data checked in %0d cycles after the %0d-cycle reset", test_name, flush_checks, FLUSH_RESET);
     end
     check_second_entry();
     $display("%s: %0d cycles", test_name, cycle);
