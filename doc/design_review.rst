@@ -15,8 +15,9 @@ The plan was reviewed before design work by working concrete cases through it,
 and a second review of the revised plan added cases S1 to S5. Findings I1 and
 I2 came up while the design was built, and a review of the two-entry output
 stage added findings O1 to O7. The first full pass (run full-01) left the
-misses C1 to C7, and the closure runs full-03 and full-04 the misses C8 to
-C10. Each finding is given in the following
+misses C1 to C7, the closure runs full-03 and full-04 the misses C8 to
+C10, and the slew count that flat timing gained in run top-05 the misses C11
+and C12. Each finding is given in the following
 table with its failing case, its severity, the fix now in the specification or
 the reason for none, its status and the testbench run (``+test=NAME``) or flow
 run that covers it.
@@ -397,21 +398,18 @@ run that covers it.
        with the SDC's BUFx2 at the pin; nothing bounded the edge there,
        since the kit's slew limit applies to its cells' pins.
      - high
-     - Open. Tried in run full-05: the tile's views take each data input
-       at a 10 ps edge without a driving cell and give it a max_transition
-       of 100 ps (settings ``TILE_INPUT_SLEW`` and
-       ``TILE_INPUT_SLEW_LIMIT``, empty by default). The top then held the
-       pin to a 20 ps edge and the hold buffer to 82 ps, but its repair
-       buffers lengthened the route, and flat timing read -11.5 ps. The
-       path carries a configuration word, which changes only at a frame's
-       commit: a registered copy near the tile columns is the next step.
-       Tried in run full-06: a BUFx4f beside ``u_tile0/cfg_rows[0]``, put in
-       by the ECO (``ECO_EDGE_PINS``), sharpens the edge and flat setup
-       passes (+3.9 ps worst, +13.8 ps into the tiles); not yet in a
-       signed-off build.
-     - open
+     - The top's placement puts the views' driving cell (BUFx2) beside
+       every tile input whose driver lies over 20 um away, before its
+       repair, so each such pin sees the edge at which the view takes its
+       values and ``repair_design`` buffers the wire ahead to the kit's
+       limit (326 buffers). Views with a stated input edge and a 100 ps
+       limit (run full-05) and a buffer added by the ECO beside the pin
+       (runs full-06 and top-05) were tried first; the first lengthened the
+       route and the second left the wire ahead unjudged (C11).
+     - fixed
      - ``make flat-timing`` (run full-04: -16.0 ps; run full-05: -11.5 ps;
-       run full-06: +3.9 ps)
+       run full-06: +3.9 ps; run full-07: +15.0 ps, +18.6 ps into the
+       tiles)
    * - C9
      - Flat timing missed hold by 9.4 ps at FF from ``unload2_valid`` into
        ``u_tile2/miss_reg`` (run full-03), where the view read +12.7 ps.
@@ -424,22 +422,18 @@ run that covers it.
        section 7: an unload word may change at the block's own edge) does
        not hold at the tiles' capture registers.
      - high
-     - Open. With the views of C8 and a guard of 15 ps on their hold values
-       (run full-05, ``TILE_HOLD_GUARD``) flat timing read -4.5 ps, but the
-       top's hold repair stopped 15.7 ps short on ``unload_valid`` at every
-       tile (RSZ-0064 after global routing), although that pin has 124 ps
-       of setup slack at SS, and the top's sign-off failed hold by 9.6 ps;
-       why the resizer stops there is not yet found. Delay cells put in by
-       ``insert_buffer -load_pins`` on the pins that the repair leaves, or
-       hold buffers inside the tile on the short paths from its unload
-       inputs, are the next steps.
-     - open
-       Tried in run full-06: an HB2xp67 beside each tile's
-       ``unload_valid``, put in by the ECO (``ECO_HOLD_PINS``), closes
-       those paths; flat hold then misses by 1.6 ps at FF on a few
-       ``unload_data`` inputs, which the next round gives the same cell.
+     - The top's ECO gives each tile input whose hold slack there is under
+       22 ps an HB2xp67 beside the pin, where setup keeps 80 ps. Flat
+       timing reads such pins about 16.5 ps below the ECO's view-based
+       figure (run full-06: ``unload2_data[214]`` at +15.1 ps on the view,
+       -1.6 ps flat), which the margin covers. A hold guard in the views
+       (run full-05) made the top's own hold repair stop short (RSZ-0064);
+       cells at named pins (run full-06) left further ``unload_data``
+       inputs at -1.6 ps.
+     - fixed
      - ``make flat-timing`` (run full-04: -9.5 ps; run full-05: -4.5 ps;
-       run full-06: -1.6 ps)
+       run full-06: -1.6 ps; run top-05: +4.7 ps; run full-07: +5.3 ps,
+       +10.8 ps into the tiles)
    * - C10
      - After the top's ECO two M3 spacing markers stayed on one net under
        an M7 strap (run full-03), one row above the keep-out that the ECO
@@ -451,6 +445,36 @@ run that covers it.
      - fixed
      - run full-04 (no router marker after the ECO; the sign-off's
        ``routing``)
+   * - C11
+     - With a count of cell inputs over their slew limit added to flat
+       timing, release 1.0's build (run full-04) shows 59 input cells of
+       the tiles over their 320 ps limit at SS, worst 993.1 ps at
+       ``u_tile4/hold2583/A`` behind ``cfg_offset[5]``, a 55 fF wire from
+       an INVx3 (run top-05). The top's sign-off reads each tile as its
+       view, which sets no slew limit on its inputs, so no check saw them;
+       324 tile inputs had edges over 100 ps.
+     - high
+     - The edge buffers of C8 at placement. Flat timing now fails on any
+       cell input over its limit (``tests/cases/flat_timing_tight_slew.sdc``
+       is its failing case). A buffer that the ECO adds on a routed net
+       moves such an edge to the buffer's input instead (run top-05: 55
+       top cells over the limit), so the ECO's edge rule is a last resort.
+     - fixed
+     - ``make flat-timing`` (run full-04: 59 pins; run top-05: 55 pins;
+       run full-07: no pin over its limit at SS or FF; 9 of the 5,072 tile
+       inputs over 100 ps at SS, the worst 117.1 ps behind a delay cell)
+   * - C12
+     - The top's own scan outputs ``scan_out[32]`` to ``[36]`` reached
+       their west-edge pins with 0.45 to 1.11 ns edges at SS (run full-04):
+       the chain ends lie up to 469 um east of them, and the sign-off
+       judges no port.
+     - low
+     - The top's placement puts a BUFx4f beside each output port whose
+       edge, estimated before repair, is over 200 ps, and the repair
+       buffers the wire ahead. Only the five scan outputs qualify (1,333
+       to 2,043 ps estimated); the bank ports read up to 134 ps there.
+     - fixed
+     - run full-07 (the five scan outputs at 15.0 to 18.4 ps at SS)
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the

@@ -346,11 +346,11 @@ The latch array and the frame-buffer banks must clock their port registers at
 this block's mean register insertion, at each corner, within 30 ps. That
 arrival is what the SDC's ``at_mean_arrival`` returns, and the port budgets
 count from it. The first target is 450 ps after the edge at the ``clk`` pin.
-On the routed and extracted top (run full-04, ``make handoff-sdc-figures``)
-the mean insertion at the top's registers is 467.6 ps at SS, 363.0 ps at TT
-and 303.1 ps at FF; ``hclk``'s is 185.2, 137.0 and 110.1 ps. The tile's own
+On the routed and extracted top (run full-07, ``make handoff-sdc-figures``)
+the mean insertion at the top's registers is 460.0 ps at SS, 355.8 ps at TT
+and 295.6 ps at FF; ``hclk``'s is 184.8, 136.8 and 109.8 ps. The tile's own
 tree, from its ``clk`` pin, has a mean insertion of 188.8 ps at SS and 115.3
-ps at FF in the top (run full-04, the ECO stage's figures).
+ps at FF in the top (run full-07, the ECO stage's figures).
 
 The tile's timing views are written for the edge that the top presents at the
 tile's ``clk`` pin: 46.7 ps at SS, 39.9 ps at TT and 37.1 ps at FF, the
@@ -362,7 +362,8 @@ With the neighbours clocked so, a bank write launched by this block has the
 470 ps budget before the bank's capture edge, and an unload word launched by
 the array may change at the block's own edge without a hold failure. A
 neighbour clocked near the ``clk`` pin edge would instead see bank writes fail
-setup and unload captures fail hold. In flat timing of run full-04 the unload
-side does not yet keep this promise at the tiles' own capture registers: the
-register behind ``unload_valid`` (``miss_reg``) is clocked 62 ps after the
-mean at FF, and hold misses there by up to 9.5 ps (design review, item C9).
+setup and unload captures fail hold. The tiles' own capture registers are
+clocked later than that mean (``miss_reg``, behind ``unload_valid``, 62 ps
+after it at FF in run full-04), so the top puts a delay cell ahead of each
+tile input whose hold slack is under 22 ps; flat timing of run full-07 then
+passes hold into the tiles with 10.8 ps at FF (design review, item C9).

@@ -10,18 +10,18 @@ import sys
 # ----------------------------------------------------------------------------
 # Neighbour clocks (ps)
 # ----------------------------------------------------------------------------
-# Insertion is the mean register insertion of run full-04 (interface
+# Insertion is the mean register insertion of run full-07 (interface
 # specification, section 7). Spread is half the gap between the late and
 # early arrival, under the SDC's derates, at the register nearest that mean
-# (run full-04, one corner a session). make handoff-sdc-figures prints both
+# (run full-07, one corner a session). make handoff-sdc-figures prints both
 # for the top as built.
 INSERTION = {
-    "clk":  {"SS": 467.6, "TT": 363.0, "FF": 303.1},
-    "hclk": {"SS": 185.2, "TT": 137.0, "FF": 110.1},
+    "clk":  {"SS": 460.0, "TT": 355.8, "FF": 295.6},
+    "hclk": {"SS": 184.8, "TT": 136.8, "FF": 109.8},
 }
 SPREAD = {
-    "clk":  {"SS": 35.7, "TT": 27.2, "FF": 22.6},
-    "hclk": {"SS": 11.9, "TT":  9.4, "FF":  7.5},
+    "clk":  {"SS": 34.5, "TT": 26.7, "FF": 21.8},
+    "hclk": {"SS": 12.0, "TT":  9.4, "FF":  7.6},
 }
 TOLERANCE     = 30
 CORNERS       = ("SS", "TT", "FF")
