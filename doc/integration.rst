@@ -105,25 +105,25 @@ section 6.1). The period is 941 ps in functional mode and 10 ns in shift mode.
 The latch array and the frame-buffer banks must clock their port registers at
 the block's mean register insertion, at each corner, within 30 ps (interface
 specification, section 7). The port budgets of section 5 count from that
-arrival. The arrivals of run full-04 (sign-off clock figures, from the ``clk``
+arrival. The arrivals of run full-07 (sign-off clock figures, from the ``clk``
 and ``hclk`` pins) are given in the following table.
 
 ======  ========================  ==============================  =================
 Corner  ``clk`` mean insertion    Latest ``clk`` port register    ``hclk`` mean
 ======  ========================  ==============================  =================
-SS      467.6 ps                  509.2 ps (41.6 ps after mean)   185.2 ps
-TT      363.0 ps                  396.1 ps (33.1 ps after mean)   137.0 ps
-FF      303.1 ps                  331.5 ps (28.4 ps after mean)   110.1 ps
+SS      460.0 ps                  491.8 ps (31.8 ps after mean)   184.8 ps
+TT      355.8 ps                  380.3 ps (24.5 ps after mean)   136.8 ps
+FF      295.6 ps                  316.1 ps (20.5 ps after mean)   109.8 ps
 ======  ========================  ==============================  =================
 
-In run full-04 the latest port register was a bit of bank 3's head
+In run full-07 the latest port register was a bit of bank 3's head
 (``u_bank3``), at the east end of the trunk. The tiles' own registers lie
-behind their views in that figure: in flat timing of the same run the tile
-register that captures ``unload_valid`` (``miss_reg``) is clocked 62 ps after
-the mean at FF, and the unload interface misses hold there by 9.5 ps (section
-9). A neighbour clocked near the
-``clk`` pin edge instead of this arrival sees bank writes fail setup and unload
-captures fail hold.
+behind their views in that figure: the tile register that captures
+``unload_valid`` (``miss_reg``) is clocked about 62 ps after the mean at FF,
+so the top puts a delay cell ahead of every tile input that is short of hold,
+and flat timing passes hold into the tiles with 10.8 ps at FF (section 9). A
+neighbour clocked near the ``clk`` pin edge instead of this arrival sees bank
+writes fail setup and unload captures fail hold.
 
 3.2 Fabric clock
 ----------------
@@ -212,22 +212,23 @@ the M8 straps meet the west and east die edges. The bumps land on the M9
 straps, and no signal of the block uses M8 or M9.
 
 The drain-burst power of the bench's workload (``+test=workload``) at the TT
-corner is given in the following table for run full-04.
+corner is given in the following table for run full-07.
 
 ==========================  ==========  ==============
 Part                        Power       At 1.25 times
 ==========================  ==========  ==============
-whole block                 73.76 mW    92.20 mW
+whole block                 73.81 mW    92.26 mW
 eight tiles, 6.50 mW each   51.99 mW    64.99 mW
-the top's own cells         21.77 mW    27.21 mW
+the top's own cells         21.82 mW    27.27 mW
 ==========================  ==========  ==============
 
 At the 0.7 V of the TT corner the block draws 105 mA in the drain burst of
-run full-04. The grid, the bump map and the static drop of every tile instance
-are given in the power grid and bump notes. In run full-04 every tile instance
+run full-07. The grid, the bump map and the static drop of every tile instance
+are given in the power grid and bump notes. In run full-07 every tile instance
 and the top's own cells stay within 3% of the supply at 1.25 times this power
-(worst ``u_tile3`` at 0.66% and the top's cells at 1.38%, both on ``VSS``),
-and the top's own share (1.4% at the drain-burst power) is met with 1.11%.
+(worst ``u_tile3`` at 0.66% on ``VSS`` and the top's cells at 1.05% on
+``VDD``), and the top's own share (1.4% at the drain-burst power) is met with
+0.84%.
 
 7 Scan
 ======
@@ -256,7 +257,7 @@ reset synchronizer is bypassed. In functional mode both pins must be held
 at 0.
 
 A shift simulation through every chain of both levels on the final databases
-(``tests/scan_shift.sh``, run full-04)
+(``tests/scan_shift.sh``, run full-07)
 passed 37 chains in 3,018 shift cycles with no mismatch. No test patterns are
 delivered.
 
@@ -304,7 +305,7 @@ mode and corner, written by ``flow/scripts/handoff_sdc.py`` from
 insertion and spread of ``clk`` and ``hclk`` at its corner as numbers and
 counts every port budget from them, setup from the late arrival and hold from
 the early one. The numbers are the table in that script, which holds the
-figures of run full-04 (section 3.1). ``make handoff-sdc-figures`` prints them
+figures of run full-07 (section 3.1). ``make handoff-sdc-figures`` prints them
 for the top as built, and ``make check-handoff-sdc`` requires the stand-alone
 SDCs to give the top's sign-off slacks at registers and output ports at every
 mode and corner.
@@ -312,29 +313,13 @@ mode and corner.
 9 Open and unchecked items
 ==========================
 
-Run full-04 (``make signoff`` from a clean checkout) gave SIGNOFF PASS at
-both levels in its release runs, and ``signoff/pending`` is empty. The four
-misses of run full-01 (static drop of the top, ``hclk`` clock slew, data
-slew, flat timing on the tile's ``out_valid``) are fixed (design review, items
-C1 and C4 to C6). The project's flat timing of the two levels' netlists still
-misses on paths into the tiles, which the sign-off times through the tile's
-views; the following table gives them (design review, items C8 and C9).
-
-==============================  ==========================================  ==========================================
-Item                            Run full-04                                 Cause and next step
-==============================  ==========================================  ==========================================
-setup into the tiles, SS        -16.0 ps from ``cfg_rows[0]_reg`` into      the edge reaches the tile's pin at 357 ps
-                                ``u_tile0/u_control.accepting_reg``; the    and passes the input's hold buffer; the
-                                sign-off on the views reads +93 ps          view is one figure at a fast edge. A
-                                                                            buffer beside the pin passed flat
-                                                                            setup in trial run full-06.
-hold into the tiles, FF         -9.5 ps from ``unload2_valid`` into         the view's hold value held the SDC's
-                                ``u_tile2/miss_reg`` (func), -2.6 ps in     driving cell (8.3 ps); the port reference
-                                shift; the sign-off reads +12.7 ps          and the tile's late capture registers
-                                                                            make the rest. Delay cells beside each
-                                                                            ``unload_valid`` left -1.6 ps on a few
-                                                                            ``unload_data`` inputs (run full-06).
-==============================  ==========================================  ==========================================
+Run full-07 (``make signoff`` from a clean checkout) gave SIGNOFF PASS at
+both levels in its release runs, and ``signoff/pending`` is empty. Flat timing
+of the two levels' netlists passes setup, hold and slew in both modes: +15.0
+ps of setup at SS and +5.3 ps of hold at FF, and no cell input over its slew
+limit. The top reaches each tile input with the views' driving cell beside it
+where the wire ahead is long, and with a delay cell where hold is short
+(design review, items C8, C9 and C11).
 
 The items of the following table are left open or unchecked by the flow.
 
@@ -342,21 +327,23 @@ The items of the following table are left open or unchecked by the flow.
 Item                                     Figure and reason
 =======================================  ===========================================================
 DRC coverage                             the sign-off's deck ran on 173 of the die's 864 windows in
-                                         run full-04, as the command draws them
+                                         run full-07, as the command draws them
 antenna                                  not checked, because the kit has no antenna rules
 current density                          not judged. The sign-off writes the current of every grid
                                          segment but sets no limit.
 corner spread of the parasitics          not covered, because the three SPEF files of a level come
                                          from one extraction
-clock figures of the stand-alone SDCs    those of run full-04 (section 8). ``make signoff`` does not
+clock figures of the stand-alone SDCs    those of run full-07 (section 8). ``make signoff`` does not
                                          run ``make check-handoff-sdc``, which compares them with the
                                          built top.
 hold of the top's timing model           none, because the model keeps only the longest
                                          clock-to-output paths (section 8)
-edge at the top's scan outputs           ``scan_out[32]`` to ``[36]``, the top's own chains, end at
-                                         the spine's east end and reach their west-edge pins with
-                                         0.45 to 1.11 ns edges at SS (run full-03's routed top). The
-                                         sign-off sets its slew limit on the cells' pins only; shift
-                                         timing passes at 10 ns. The chains' last flops are not yet
-                                         placed near those pins.
+edge at the bank ports                   ``bank3_data`` reaches its pins with edges up to 243 ps at
+                                         SS (run full-07), under the kit's 320 ps, which the sign-off
+                                         does not judge at ports. The top's scan outputs, at 0.45 to
+                                         1.11 ns in run full-04, have a buffer beside each pin and
+                                         read 15.0 to 18.4 ps.
+tile inputs behind a cell of the ECO     the wire ahead of a buffer that the ECO adds on a routed net
+                                         is judged only at sign-off; in run full-07 the worst such
+                                         input read 239.5 ps at FF against 320 ps.
 =======================================  ===========================================================

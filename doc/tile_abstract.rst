@@ -18,7 +18,7 @@ database with ``flow/scripts/views.tcl``, the abstract in a session of its own
 and each model in a session that holds its corner alone. The netlist, the
 functional SDC and the SPEF of each corner are copied beside them. The figures
 below are those of the views of run full-03, the tile with the two-entry output
-stage; run full-04 wrote the same views from the same tile.
+stage; runs full-04 and full-07 wrote the same views from the same tile.
 
 The top's sign-off of run full-01 compared the views of that run with the
 layout and with each other. It found no difference between the LEF and the one
@@ -157,7 +157,8 @@ power                          no leakage or internal power in the models. The t
 supply pins in Liberty         ``VDD`` and ``VSS`` are plain inputs of zero capacitance, with no
                                ``pg_pin`` groups
 design rules at the pins       no ``max_transition`` or ``max_capacitance``, so the top's
-                               electrical check sees no limit at a tile pin
+                               electrical check sees no limit at a tile pin. Flat timing
+                               judges the tile's input cells instead (design review, C11).
 input transition               setup and hold are single values at the transition of the SDC's
                                driver, with that driver's delay inside them. A slower edge from
                                the top is not modelled: in run full-04 a 357 ps edge at
@@ -165,7 +166,10 @@ input transition               setup and hold are single values at the transitio
                                cost 110 ps of setup that the model did not show (flat timing
                                -16.0 ps at SS), and the driver's delay made the hold value of
                                ``unload_valid`` 8.3 ps too small at FF (flat timing -9.5 ps).
-                               Design review, items C8 and C9.
+                               Design review, items C8 and C9. The top therefore puts the
+                               driver itself (BUFx2) beside every tile input with a long wire
+                               ahead, and a delay cell beside every input short of hold; flat
+                               timing of run full-07 passes with +15.0 ps and +5.3 ps.
 internal paths                 register-to-register paths inside the tile are closed by the
                                tile's own sign-off, and are seen across the levels only by the
                                project's flat timing script. In run full-01, on models written

@@ -36,6 +36,9 @@ full-04   674e4e8 (f)   release    +23.1         0         +5.5        0        
 full-04   674e4e8 (f)   release    +15.7 (t)     0         +5.5        0         0       42,764 (t)
 full-05   8c55bf5 (v)   final      +7.1 (t)      0         -9.6        0         0       42,851 (t)
 full-06   c482f38 (b)   ECO        +5.6 (t)      0         +5.5        0         0       --
+top-05    dacfe7f (g)   final      +7.5 (t)      0         +6.1        0         0       42,807 (t)
+full-07   606bb49       release    +23.1         0         +5.5        0         0       2,639
+full-07   606bb49       release    +13.7 (t)     0         +5.3        0         0       42,861 (t)
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
 (i) ideal clocks. (f) brought forward to later commits during the run, as
@@ -49,7 +52,12 @@ views, and flat timing read -11.5 ps of setup and -4.5 ps of hold. (b) run
 full-04's routed top with boundary cells at ``u_tile0/cfg_rows[0]`` and the
 eight ``unload_valid`` pins in its ECO, fill and final stages; flat timing
 passed setup (+3.9 ps) and missed hold by 1.6 ps at FF on ``unload_data``
-inputs; the sign-off ran only slack, electrical and routing (pass). Runs ir-01, flat-01 and clock-01 are
+inputs; the sign-off ran only slack, electrical and routing (pass). (g)
+run full-04's routed top with the ECO's edge and hold rules at the tile
+inputs; flat timing passed setup and hold but counted 55 cell inputs over
+their slew limit, at the ECO's new buffers. Run full-07 is ``make signoff``
+from a clean clone and the release run of both levels (release 1.1); flat
+timing passes in both modes. Runs ir-01, flat-01 and clock-01 are
 diagnoses on run full-01's databases and have no row. (t) the top, with the eight tiles; the first full-01 row
 is the tile. (e) built from 847ec72, its ECO and later stages from d42599c;
 final-stage figures. (r) with the top's own
