@@ -276,8 +276,9 @@ global_route -start_incremental
 
 # Each hardened input whose extracted edge at the slow corner is over
 # ECO_PIN_SLEW_LIMIT (ps) gets ECO_EDGE_BUFFER beside it first. The wire
-# ahead of the buffer then ends on a kit cell, whose limit the repairs
-# below judge and mend.
+# ahead of the buffer then ends on a kit cell, but the repairs below time
+# it without parasitics, so only the final extraction and the sign-off
+# judge that edge.
 set edge_count 0
 if {$::env(ECO_PIN_SLEW_LIMIT) ne ""} {
     set slow {}
