@@ -13,7 +13,7 @@ cds_tile,synth_cells,16236
 cds_tile,timed_endpoints,11786
 cds_tile,wire_length_um,94014.6
 galatea_cds,bench_codes_per_cycle,96
-galatea_cds,cell_area_um2,5274.5
+galatea_cds,cell_area_um2,5371.67
 galatea_cds,core_area_um2,82678
 galatea_cds,die_area_um2,82933.2
 galatea_cds,excepted_endpoints,650
@@ -25,4 +25,4 @@ galatea_cds,power_mw,72.941
 galatea_cds,setup_slack_ns,0.003667
 galatea_cds,synth_cells,18440
 galatea_cds,timed_endpoints,34693
-galatea_cds,wire_length_um,826742
+galatea_cds,wire_length_um,826464
