@@ -12,89 +12,95 @@ AHB-Lite register block on a 250 MHz fabric clock.
 
 <img src="doc/images/galatea_cds_routed.png" alt="Routed top" width="640">
 
-The routed top of run full-04 (472.554 x 175.500 um): the eight tiles
+The routed top of run full-07 (472.554 x 175.500 um): the eight tiles
 hatched, four to the south and four to the north of the spine, the bank ports
 at its east end, the banks' registers coloured, clock cells black, other
 logic grey. The routed tile is in `doc/images/cds_tile_routed.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 156c4e2 (tag `release-1.0`). Its figures come from run full-04
-(`runs/full-04-release.rst`): `make -j2 signoff` from a clean checkout of
-674e4e8 in an empty build folder, brought forward to b9b930b (ECO stage only)
-before the top's ECO, then the top's sign-off record (commit 90d80ca) and
-`signoff run --release` on both levels from a checkout of 19a1ef6 on that
-build. The later commits up to the release change only documents and run
-records. After the release, commit 8c55bf5 added the trial settings of the
-tile's views (empty by default, which writes release 1.0's views) and the
-ECO's per-pin slew targets (the same 7 drivers on run full-04's top), and
-run full-05 recorded the trial; commit c482f38 added optional boundary
-cells to the ECO (lists empty by default) and run full-06 recorded their
-trial.
+Release 1.1 is the commit tagged `release-1.1`. Its figures come from run
+full-07 (`runs/full-07-closure.rst`): `make -j2 signoff` from a clean clone
+of 606bb49 in an empty build folder, then `signoff run --release` on both
+levels from a checkout of 31ff35f on that build. The commits after 606bb49
+change the tile bench (one more check in its reset run), the stand-alone
+SDCs' clock figures, a comment of the ECO script, documents and run records;
+none changes what a stage of the flow builds. A forced `make` started
+by mistake in the build folder during the run rewrote the tile's early
+databases with equal ones and deleted its routed database, which was
+restored from run full-04's equal build; the run record says what was
+rerun.
 
-- Contents: the RTL, benches and model; constraints of both modes; the flow;
-  the hand-off views that `make handoff` builds (table below); the
-  specification, interface, integration, power, tile abstract and design
-  review documents; run records.
-- Sign-off: SIGNOFF PASS at `cds_tile` (28 passed) and at `galatea_cds`
-  (30 passed) with `--release`; setup +23.1 ps / +15.7 ps at SS and hold
-  +5.5 ps / +5.5 ps at FF (tile / top); static drop 1.11% of the top's
-  cells and 0.52% at the worst tile instance, both levels summed; 73.76 mW
-  in the drain burst at TT.
-- Open: the project's flat timing of both levels' netlists misses by 16.0 ps
-  of setup at SS and 9.5 ps of hold at FF on paths into the tiles, which the
-  sign-off times through the tile's views and passes (design review, items
-  C8 and C9). **The design passes its sign-off but is not closed: flat
-  timing, the more exact analysis, shows two real misses at the tiles'
-  inputs, so the release is not fit for tape-out until they are fixed.**
-  Further open items are listed under Status.
+- Changes since release 1.0: the top's placement puts the views' driving
+  cell (BUFx2) beside every tile input whose driver lies over 20 um away,
+  and a BUFx4f beside each output port whose edge is estimated over 200 ps;
+  its ECO gives a delay cell to every tile input under 22 ps of hold, and a
+  buffer to a tile input still over 100 ps after routing; flat timing
+  counts every cell input over its slew limit; the tile bench checks the
+  head after a long reset (design review, items C8, C9, C11 and C12).
+- Sign-off: SIGNOFF PASS at `cds_tile` and at `galatea_cds` with
+  `--release` (tile 28 passed, top 30 passed); setup +23.1 ps / +13.7 ps at SS and hold
+  +5.5 ps / +5.3 ps at FF (tile / top); static drop 0.84% of the top's
+  cells; 73.81 mW in the drain burst at TT.
+- Flat timing of both levels' netlists passes in both modes at SS and FF:
+  setup +15.0 ps at SS, hold +5.3 ps at FF, no cell input over its slew
+  limit.
+- Known defect of release 1.0, found after it: 59 input cells of the tiles
+  received edges over their 320 ps limit (up to 993 ps) from the top's long
+  wires, which no check of that release judged (design review, item C11).
+  Release 1.1 fixes it.
+
+Release 1.0 is commit 156c4e2 (tag `release-1.0`), from run full-04
+(`runs/full-04-release.rst`). It gave SIGNOFF PASS at both levels, but flat
+timing missed by 16.0 ps of setup and 9.5 ps of hold into the tiles (design
+review, items C8 and C9), and its tile inputs carried the slew misses of item
+C11; it is not fit for tape-out.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in `runs/`
-(table in `runs/index.rst`), each with its commit. Run full-04 is the
-release run.
+(table in `runs/index.rst`), each with its commit. Run full-07 is the
+release run of release 1.1.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, drain burst | 96 codes per cycle | 96 | bench `+test=workload`, full-04 |
+| throughput, drain burst | 96 codes per cycle | 96 | bench `+test=workload`, full-07 |
 | output stage | two entries of 288 bits, both used | second entry written under every bank stall and catch-up, drained in order (tile bench, top bench) | tile-04 |
 | latency, port to port | fixed, at most 8 cycles | 5 cycles (6 with LANES = 12) with no hold | bench, RTL assertions |
-| tile cells | nearest 22,000 | 16,236 synthesized, 18,427 placed | full-04 |
-| tile outline | 1:2.5 at 52%, at most 4,700 um2 | 107.136 x 43.740 um (4,686 um2), 52.0%, core aspect 2.49 | full-04 |
-| tile setup at SS / hold at FF | 0 or better | +23.1 ps / +5.5 ps | full-04 |
-| tile clock tree | insertion within 600 ps, skew within 100 ps, slew 60 ps | 199.9 ps, 24.7 ps, 19.8 ps | full-04 |
-| tile static drop, own share | 1.0% | 0.16% | full-04 |
-| top outline | at most 83,500 um2 | 472.554 x 175.500 um (82,933 um2) | full-04 |
-| top channels | at most 10 um | 8.064 um between tiles, 9.936 / 9.882 um west / east | full-04 |
-| top setup at SS / hold at FF | 0 or better | +15.7 ps / +5.5 ps | full-04 |
-| top static drop, own share | 1.4% | 1.11% (VSS), 0.82% (VDD) | full-04 |
-| static drop, tile instance, both levels | 2.4%; 3% at 1.25 times the power | worst 0.52% (`u_tile3`, VSS), 0.66% at 1.25 times; top cells 1.38% at 1.25 times | full-04 |
-| clock tree, flat across tiles and top | insertion within 600 ps, skew within 100 ps | 509.2 ps, 83.9 ps at SS | full-04 |
-| clock slew (sign-off, TT) | 60 ps | 37.9 ps | full-04 |
-| port skew of `clk` (SS) | 47.05 ps | 41.6 ps | full-04 |
-| data slew (SS) | 0.32 ns | 0.2876 ns | full-04 |
-| flat timing across the levels | 0 or better | **setup -16.0 ps at SS, hold -9.5 ps at FF (func) and -2.6 ps (shift), all into the tiles** | full-04 |
-| SLVT share | at most 32% | 1.9% of 184,163 cells | full-04 |
-| power, drain burst (TT) | -- | 73.76 mW, 6.50 mW of it in each tile | full-04 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels with `--release` (tile 28 passed, top 30 passed) | full-04 |
-| coverage | 90% lines and branches | tile 100% / 100%, top 99.6% / 99.1% | full-04 |
-| mutants | 26 of 30, 14 of 20 in control | tile 28/30 and 20/20 (19/20 by the top bench alone), top 29/30 and 20/20 | full-04, tile-04 |
+| tile cells | nearest 22,000 | 16,236 synthesized, 18,427 placed | full-07 |
+| tile outline | 1:2.5 at 52%, at most 4,700 um2 | 107.136 x 43.740 um (4,686 um2), 52.0%, core aspect 2.49 | full-07 |
+| tile setup at SS / hold at FF | 0 or better | +23.1 ps / +5.5 ps | full-07 |
+| tile clock tree | insertion within 600 ps, skew within 100 ps, slew 60 ps | 199.9 ps, 24.7 ps, 19.8 ps | full-07 |
+| tile static drop, own share | 1.0% | 0.16% | full-07 |
+| top outline | at most 83,500 um2 | 472.554 x 175.500 um (82,933 um2) | full-07 |
+| top channels | at most 10 um | 8.064 um between tiles, 9.936 / 9.882 um west / east | full-07 |
+| top setup at SS / hold at FF | 0 or better | +13.7 ps / +5.3 ps | full-07 |
+| top static drop, own share | 1.4% | 0.84% (VDD), 0.79% (VSS) | full-07 |
+| static drop, tile instance, both levels | 2.4%; 3% at 1.25 times the power | worst 0.52% (`u_tile3`, VSS), 0.66% at 1.25 times; top cells 1.05% at 1.25 times | full-07 |
+| clock tree, flat across tiles and top | insertion within 600 ps, skew within 100 ps | 491.8 ps, 65.2 ps at SS | full-07 |
+| clock slew (sign-off, TT) | 60 ps | 38.55 ps | full-07 |
+| port skew of `clk` (SS) | 47.05 ps | 31.8 ps | full-07 |
+| data slew (SS) | 0.32 ns | 0.2871 ns | full-07 |
+| flat timing across the levels | 0 or better, no cell input over its slew limit | setup +15.0 ps at SS, hold +5.3 ps at FF (func), setup +629.7 ps at SS, hold +8.5 ps at FF (shift); no pin over its slew limit | full-07 |
+| SLVT share | at most 32% | 1.9% of 184,889 cells | full-07 |
+| power, drain burst (TT) | -- | 73.81 mW, 6.50 mW of it in each tile | full-07 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels with `--release` (tile 28 passed, top 30 passed) | full-07 |
+| coverage | 90% lines and branches | tile 100% / 100%, top 99.6% / 99.1% | full-07 |
+| mutants | 26 of 30, 14 of 20 in control | tile 29/30 and 20/20 (28/30 and 19/20 by the top bench alone), top 29/30 and 20/20 | full-07 |
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in their release runs (run full-04), and
-`signoff/pending` is empty. Flat timing of the two levels' netlists, a project
-script of `make signoff`, still misses on paths into the tiles, so the
-closure is not complete. Figures come from run full-04 (commits 674e4e8 to
-19a1ef6, see Release 1.0); the status is that of the last commit.
+Both levels give **SIGNOFF PASS** in their release runs (run full-07),
+`signoff/pending` is empty, and the project's scripts of `make signoff` pass,
+flat timing included. The closure is complete within the weaknesses listed
+below. Figures come from run full-07 (commit 606bb49 and the release
+checkout, see Release 1.1); the status is that of the last commit.
 
 Closed:
 
 - specification, interface and design review (`doc/`), with the reviews'
   findings R1 to R12, S1 to S5, O1 to O7 (the two-entry output stage) and the
-  misses C1 to C10 of the full runs, each with its fix or its status and its
-  test or run;
+  misses C1 to C12 of the full runs, each with its fix and its test or run;
 - the two-entry output stage that the requirements name: the output stage
   stops on the hold of the current edge and the pipeline two edges later, so
   the second entry takes the word that stage S delivers while a hold keeps the
@@ -109,55 +115,62 @@ Closed:
   repair; an ECO stage on the routed database of each level that repairs
   setup and slew on extracted wires and clears the router's markers at the
   strap stacks;
+- the tile inputs at the top: the views' driving cell beside every input
+  with a long wire ahead (placement) and a delay cell beside every input
+  short of hold (ECO), so that flat timing and the views agree on the
+  boundary (design review, C8, C9 and C11); buffers beside the top's scan
+  outputs (C12);
 - both levels from a clean checkout to GDS and views with SIGNOFF PASS in
-  their release runs (run full-04); the top's static drop (1.11% against
-  1.4%), `hclk` clock slew (37.9 ps) and data slew (0.2876 ns), which run
-  full-01 missed, now pass;
-- the project's scripts of run full-04: scan shift through all 37 chains,
-  four-state reset, clock insertion and skew flat across the levels, the drop
-  of each tile instance, Vt mix, utilization and both floorplan checks pass;
+  their release runs (run full-07), and flat timing of both netlists passing
+  setup, hold and slew in both modes;
+- the project's scripts of run full-07: scan shift through all 37 chains,
+  four-state reset, flat timing, clock insertion and skew flat across the
+  levels, the drop of each tile instance, Vt mix, utilization and both
+  floorplan checks pass (the top's floorplan check after the restore of
+  section 1 of the run record);
 - hand-off: `make handoff` builds the tile's and the top's GDS, LEF, Liberty
   at SS, TT and FF, netlists, SPEF and the top's stand-alone SDCs, whose
-  clock figures are run full-04's; `make check-handoff-sdc` gives the
-  sign-off's slacks within 0.067 ps; integration notes, power and bump notes
+  clock figures are run full-07's; `make check-handoff-sdc` gives the
+  sign-off's slacks within 0.141 ps; integration notes, power and bump notes
   with the static drop table, and the tile abstract note (`doc/`).
 
 Open:
 
-- flat timing (design review, C8 and C9): setup -16.0 ps at SS from
-  `cfg_rows[0]_reg` into `u_tile0`, where the top's wire brings a 357 ps edge
-  to the tile's pin and through its input hold buffer, and hold -9.5 ps at FF
-  from `unload2_valid` into `u_tile2/miss_reg` (-2.6 ps in shift mode), where
-  the view's hold value held the SDC's driving cell and the tile's capture
-  register is clocked 62 ps after the block's mean register arrival. A
-  trial of views with a stated input edge, a slew limit on each input and a
-  hold guard (run full-05, settings left empty) took flat timing to -11.5 ps
-  and -4.5 ps but made the top's own hold repair stop short. Boundary cells
-  put in by the top's ECO (run full-06, lists empty by default), a buffer
-  beside `u_tile0/cfg_rows[0]` and a delay cell beside each `unload_valid`,
-  took flat setup to +3.9 ps and flat hold to -1.6 ps, now on a few
-  `unload_data` inputs; the next round gives those inputs the same cell and
-  runs `make signoff` from a clean checkout;
 - the tile's views assume run full-01's clock edge at the tile pins
   (`TILE_CLOCK_SLEW`); flat timing covers the difference;
 - the sign-off's DRC judges only the windows it draws (36 of 55 on the tile,
-  173 of 864 on the top in run full-04);
+  173 of 864 on the top in run full-07);
+- flat timing reads the tile's inputs up to 35 ps worse in setup than the
+  views where the edge is sharp (`u_tile0/cfg_rows[0]`, runs full-05 and
+  full-06) and about 16.5 ps worse in hold; the ECO's 22 ps hold margin and
+  the flat check cover this, but the views themselves do not;
+- a cell that the ECO puts on a routed net leaves the wire ahead of it
+  unjudged until the final extraction (run top-05); in run full-07 the
+  worst such input read 239.5 ps at FF against 320 ps;
 - weaknesses: the placement and global-placement scripts of the two levels
   stay separate, and the tile bench repeats the top bench's reference
   computation (`duplicates` pairs both); the top's Liberty model serves setup
   only; one `bankB_ready` drop holds every tile for 3 cycles; the SS, TT and
   FF SPEFs are equal apart from their date, because the kit's rules hold one
-  model; the top's own scan outputs `scan_out[32]` to `[36]` reach their
-  west-edge pins with 0.45 to 1.11 ns edges at SS, which the sign-off does
-  not judge at ports; mutants that survive within the limits and still
-  want a test that kills them: at the top, the address counter's reset
-  condition held at 1 in `u_tile7`; at the tile, `reset` removed from a
-  gated register's clock enable, a clock gate's test enable held at 1 on
-  the second output entry, and, by the top bench alone, `frame_start`
-  inverted in the tile control's rotate logic (run full-04's release runs).
+  model; `bank3_data` ports reach their pins with edges up to 243 ps at SS
+  (the sign-off judges no port; run full-07); three mutants survive within
+  the limits that no output shows, as far as the benches and a cycle-by-cycle
+  comparison of every port found: at the top, the address counter's reset
+  condition held at 1 in `u_tile7` (a frame start sets the counter before
+  any word enters the head); at the tile, a clock gate's test enable held at
+  1 on the second output entry (it reloads the same word while the pipeline
+  is held), and, by the top bench alone, `frame_start` inverted in the tile
+  control's rotate logic (the rotation changes only between frames at the
+  top's ports); the analysis is in run full-07's record, section 5, and the
+  cycle-by-cycle comparison was made with scratch bench copies that are not
+  in the repository; at a release, where the top bench alone counts for the
+  tile, `reset` removed from a gated register's clock enable survives as
+  well (the tile bench kills it); `out_addr` after a reset is not checked,
+  and the bench's random offset clamps every result to 0 in about one frame
+  in six, which blinds the data checks of that frame.
 
 The die is 472.554 x 175.500 um (82,933 um2) with tiles of 107.136 x 43.740 um
-(run full-04).
+(run full-07).
 
 ## Hand-off views
 
@@ -210,8 +223,8 @@ Both levels are built by the same stage scripts (`flow/scripts`), with each
 level's differences in its settings (`flow/config.mk` for the tile,
 `flow/galatea_cds/top.mk` for the top).
 
-`make -j2 signoff` took about 3 h 10 min for run full-04 on seven cores,
-with trials running beside it. Its log ends
+`make -j2 signoff` took about 3 h 20 min for run full-07 on eight cores,
+its scripts included. Its log ends
 on `N passed, N failed`; the tile's sign-off runs while the top is built when
 make is given `-j2`. A sign-off whose figures moved since `runs/signoff.csv`
 fails its `record` check; the figures are then written by a run of their own
