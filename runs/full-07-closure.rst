@@ -131,6 +131,9 @@ lie within 1.3 ps of each other on their worst paths, both out of the tiles
 into bank heads. ``make check-handoff-sdc``, with the stand-alone SDCs of
 commit 31ff35f, gave every register and output-port slack of both modes at
 all three corners within 0.141 ps of the sign-off (``handoff_sdc: PASS``).
+``make flat-timing-bad`` on the same build saw each of its cases fail: unload
+data 520 ps late fails setup (-501.4 ps), a 20 ps slew limit on the design
+fails the slew count (480,578 pins), and a missing tile SPEF stops the run.
 
 5. Release
 ==========
