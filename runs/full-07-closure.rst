@@ -155,9 +155,11 @@ the top's ``record`` passed against ``runs/signoff.csv`` as it stood at
 tile's about 10. Beside it, ``signoff run --only
 size,placement,routing,record --record`` on this build wrote the top's size,
 placement and routing figures into ``runs/signoff.csv`` (commit 6e0b6b2: cell
-area 5,371.7 um2 with the edge buffers, wire length 826,464 um). The other
-recorded figures, among them power and slack, stand from the earlier records,
-within the tolerance of the record checks of this run.
+area 5,371.7 um2 with the edge buffers, wire length 826,464 um), and then a
+full ``signoff run --record`` of each level on the same build wrote every
+recorded figure of both levels from this run (SIGNOFF PASS without the
+``record`` comparison: tile 27 passed, top 29 passed). Some of the
+tile's figures had stood since run full-01 (setup 4.4 ps, now 23.1 ps).
 
 At a release only each level's main bench counts, which for the tile is the
 top bench. Three mutants of the tile survive there, and one of the top
