@@ -1079,13 +1079,66 @@ written by the end. Two rules are checked wherever they apply:
   before it, every other tile's ready must be 0 in ``A+8`` and ``A+9``
   (section 4.5).
 
+Offsets and unload words are drawn in one of the two ways given in the
+following table. The drain burst and both random runs use the sensor draw, and
+the other runs use the corner draw, which keeps the clamp ends in reach.
+
+======  ==============================================  ==============================================
+Draw    Offset of each tile                             Unload word
+======  ==============================================  ==============================================
+sensor  0 to 256, or -64 to -1 in one draw of eight     fully random in one word of four. Otherwise
+                                                        each cluster has a reset code of 16 to 127 and
+                                                        a signal code 0 to 3699 above it, or at 4095
+                                                        (one in 16), or at or below the reset code
+                                                        (one in 16), both in Gray code
+corner  -4096, 4095, 0 to 63 and -63 to 0 in one        fully random
+        draw of six each, full range in two
+======  ==============================================  ==============================================
+
+Every run counts, from the words written at the bank ports, the results that
+are unclamped (0 < result < 4095) in each of the 24 lanes of each tile, the
+results of 0 and the results of 4095, and prints the counts at its end. In
+the drain burst and both random runs each of these 194 cover points must be
+hit, and one that is not fails the run with its name. ``tests/bench_cover.sh``
+shows this on the runs of ``tests/cases/bench_cover_misses.txt``, which
+remove the clamping draws (``+cover_no_clamp``) or set one tile's offset to
+-4096 (``+cover_dark_tile``).
+
+After every reset, power-on and the reset sweeps included, the ports are
+checked against section 6.3 of the interface specification as the following
+table gives. Edges are counted on ``clk`` from the pin's fall, and the bank
+ports are in reset from the 4th (section 5.1).
+
+=================  ============================================  ============================================
+Reset              Check                                         Window
+=================  ============================================  ============================================
+``rst_n``          every ``unloadT_ready`` 0                     6th edge to the next frame. If a start
+                                                                 transfer may restart its frame, to the 4th
+                                                                 edge after the pin rises, and to the end of
+                                                                 the run's settling when no frame ran
+``rst_n``          every ``bankB_valid`` 0, ``bankB_data`` and   4th edge to the next word, which must belong
+                   ``bankB_addr`` 0                              to a frame that may run
+``rst_n``          STATUS.CFG_VALID and FRAME_ACTIVE 0           reads from the 3rd ``hclk`` edge after the
+                                                                 5th ``clk`` edge while the pin is low
+``hresetn``        ``ahb_hrdata`` 0, ``ahb_hreadyout`` 1,        every ``hclk`` cycle after an edge that
+                   ``ahb_hresp`` 0                               samples the pin low
+``hresetn`` alone  STATUS.CFG_VALID 1 once the ``clk`` side      first STATUS read after the release, and
+                   holds a configuration, registers at reset     register reads after it
+both               STATUS 0, unless BUSY reads 1 because a       first AHB transfer after ``hresetn``
+                   START transfer restarted its frame
+=================  ============================================  ============================================
+
+The sweep of the ``rst_n`` release across the ``hresetn`` edge in ``reset_both``
+is not held to the last row, because ``rst_n`` can end there before ``hresetn``
+falls.
+
 The twelve runs are given in the following table.
 
 ==================  =================================================================
 Run                 Covers
 ==================  =================================================================
 ``workload``        drain burst on all tiles with all banks ready, prints
-                    ``FIGURE codes_per_cycle`` (expected 96)
+                    ``FIGURE codes_per_cycle`` (expected 96), cover points
 ``window``          ``W`` not a multiple of 4 (10, 7, 1 and 13), rotation not 0,
                     offsets of both signs, and at least one BUSY check at a
                     frame end
@@ -1097,7 +1150,9 @@ Run                 Covers
                     once (at least one catch-up check)
 ``reset_main``      ``rst_n`` alone in mid-traffic, no unload handshake from the 6th
                     edge until ready rises again, an access in the first cycle after,
-                    configuration reloaded for the next frame
+                    configuration reloaded for the next frame. In the third round
+                    every bank port is stalled with a word waiting and ``rst_n``
+                    is held for about 50 cycles with STATUS reads inside it
 ``reset_fabric``    ``hresetn`` alone in mid-frame, a write in the first ``hclk`` cycle
                     after it read back, the frame completes, BUSY reads 1 until it ends
 ``reset_both``      both resets together from a random state in four rounds, then
@@ -1109,7 +1164,7 @@ Run                 Covers
                     read right after a START, a read right after a write, unmapped
                     and untaken transfers, frames of no words
 ``random``, seed 1  twelve frames of random geometry with random bank stalls,
-                    unload gaps and register reads during the frame
+                    unload gaps and register reads during the frame, cover points
 ``random``, seed 2  the same with another seed
 ==================  =================================================================
 

@@ -238,6 +238,17 @@ module galatea_cds_tb;
   bit            checks_on = 1'b0;
   bit            fabric_checks_on = 1'b0;
 
+  // Draw of offsets and unload words
+  bit            sensor_draw = 1'b0;
+  bit            cover_no_clamp = 1'b0;
+  int            cover_dark_tile = -1;
+
+  // Result cover points at the bank ports
+  bit            cover_required = 1'b0;
+  int            unclamped [TILES][CLUSTERS];
+  int            clamped_low = 0;
+  int            clamped_high = 0;
+
   // Register copy and frame in flight
   frame_config_t registers;
   frame_config_t frame_config;
@@ -260,6 +271,17 @@ module galatea_cds_tb;
   bit            reset_block_armed = 1'b1;
   bit            restart_possible = 1'b0;
   logic [TILES-1:0] handshake_blocked = '0;
+
+  // Reset values at the ports
+  bit            ready_watch = 1'b0;
+  int            ready_watch_end = NEVER;
+  int            ready_quiet_from = NEVER;
+  bit            bank_reset_armed = 1'b0;
+  logic [BANKS-1:0] bank_zero_watch = '0;
+  int            main_reset_hclk_edges = 0;
+  int            fabric_reset_edges = 0;
+  bit            config_known_valid = 1'b0;
+  int            reset_status_checks = 0;
 
   // Stimulus controls
   int            stall_remaining [BANKS];
@@ -358,7 +380,8 @@ module galatea_cds_tb;
     return word;
   endfunction
 
-  function automatic logic [12:0] random_offset();
+  // Clamp ends and full range, for the directed runs
+  function automatic logic [12:0] corner_offset();
     case (random_below(6))
       0:       return 13'h1000;
       1:       return 13'h0FFF;
@@ -366,6 +389,48 @@ module galatea_cds_tb;
       3:       return 13'(-random_below(64));
       default: return 13'(random_word());
     endcase
+  endfunction
+
+  // Black levels of a sensor
+  function automatic logic [12:0] sensor_offset();
+    if (cover_no_clamp) begin
+      return 13'(1 + random_below(256));
+    end
+    if (random_below(8) == 0) begin
+      return 13'(-(1 + random_below(64)));
+    end
+    return 13'(random_below(257));
+  endfunction
+
+  function automatic logic [11:0] binary_to_gray(input int value);
+    return 12'(value) ^ (12'(value) >> 1);
+  endfunction
+
+  // Reset code at a dark level, signal code with light on top of it
+  function automatic logic [23:0] sensor_cluster();
+    int reset_level;
+    int signal_level;
+    int kind;
+    reset_level = 16 + random_below(112);
+    kind = cover_no_clamp ? 2 : random_below(16);
+    case (kind)
+      0:       signal_level = 4095;
+      1:       signal_level = reset_level - random_below(reset_level + 1);
+      default: signal_level = reset_level + random_below(3700);
+    endcase
+    return {binary_to_gray(signal_level), binary_to_gray(reset_level)};
+  endfunction
+
+  // One word in four stays fully random, so the Gray decode sees every pattern
+  function automatic logic [575:0] sensor_unload_word();
+    logic [575:0] word;
+    if (!cover_no_clamp && random_below(4) == 0) begin
+      return random_unload_word();
+    end
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      word[24*cluster +: 24] = sensor_cluster();
+    end
+    return word;
   endfunction
 
   // Point inside a clock period, never on an edge
@@ -480,7 +545,13 @@ module galatea_cds_tb;
     setup.rows   = 14'(rows);
     /*verilator unroll_disable*/
     for (int tile = 0; tile < TILES; tile++) begin
-      setup.offset[tile] = random_offset();
+      if (!sensor_draw) begin
+        setup.offset[tile] = corner_offset();
+      end else if (tile == cover_dark_tile) begin
+        setup.offset[tile] = 13'h1000;
+      end else begin
+        setup.offset[tile] = sensor_offset();
+      end
     end
     return setup;
   endfunction
@@ -606,6 +677,64 @@ module galatea_cds_tb;
     accepted[tile]++;
   endfunction
 
+  // ==========================================================================
+  // Result cover points
+  // ==========================================================================
+  function automatic void count_results(input int tile, input logic [287:0] data);
+    logic [11:0] result;
+    for (int lane = 0; lane < CLUSTERS; lane++) begin
+      result = data[12*lane +: 12];
+      if (result == 12'd0) begin
+        clamped_low++;
+      end else if (result == 12'hFFF) begin
+        clamped_high++;
+      end else begin
+        unclamped[tile][lane]++;
+      end
+    end
+  endfunction
+
+  function automatic void report_cover();
+    int lanes_hit;
+    int fewest;
+    int fewest_tile;
+    int fewest_lane;
+    lanes_hit = 0;
+    fewest = NEVER;
+    fewest_tile = 0;
+    fewest_lane = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int lane = 0; lane < CLUSTERS; lane++) begin
+        if (unclamped[tile][lane] > 0) begin
+          lanes_hit++;
+        end
+        if (unclamped[tile][lane] < fewest) begin
+          fewest = unclamped[tile][lane];
+          fewest_tile = tile;
+          fewest_lane = lane;
+        end
+      end
+    end
+    $display("%s cover: unclamped in %0d of %0d tile lanes (fewest %0d, tile %0d lane %0d), %0d clamped at 0, %0d clamped at 4095",
+             test_name, lanes_hit, TILES * CLUSTERS, fewest, fewest_tile, fewest_lane, clamped_low, clamped_high);
+    if (!cover_required) begin
+      return;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int lane = 0; lane < CLUSTERS; lane++) begin
+        if (unclamped[tile][lane] == 0) begin
+          fail($sformatf("cover point unclamped result, tile %0d lane %0d, never hit", tile, lane));
+        end
+      end
+    end
+    if (clamped_low == 0) begin
+      fail("cover point result clamped at 0 never hit");
+    end
+    if (clamped_high == 0) begin
+      fail("cover point result clamped at 4095 never hit");
+    end
+  endfunction
+
   function automatic void bank_write(input int bank);
     int        key;
     int        due;
@@ -618,6 +747,7 @@ module galatea_cds_tb;
         fail($sformatf("bank%0d address %0d (tile %0d word %0d): data %h, expected %h", bank, bank_addr[bank],
                        entry.tile, entry.index, bank_data[bank], entry.data));
       end else begin
+        count_results(entry.tile, bank_data[bank]);
         due = entry.accept_cycle + LATENCY;
         if (present_cycle[bank] < due) begin
           fail($sformatf("bank%0d address %0d (tile %0d word %0d): presented in cycle %0d, before %0d (accepted %0d)",
@@ -691,7 +821,7 @@ module galatea_cds_tb;
           gap_remaining[tile] = 2 * (1 + random_below(gap_run_max)) - 1;
         end else begin
           unload_valid[tile] = 1'b1;
-          unload_data[tile] = random_unload_word();
+          unload_data[tile] = sensor_draw ? sensor_unload_word() : random_unload_word();
         end
       end
     end
@@ -704,6 +834,34 @@ module galatea_cds_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bank_valid[bank] === 1'b1 && ($isunknown(bank_data[bank]) || $isunknown(bank_addr[bank]))) begin
         fail($sformatf("bank%0d: unknown data or address while valid", bank));
+      end
+    end
+  endfunction
+
+  // The bank ports reset at the 4th edge after the pin falls, one edge
+  // after the spine register. From there valid stays 0 and data and address
+  // read 0 until the next word, which only a new or restarted frame sends.
+  function automatic void check_bank_reset();
+    if (bank_reset_armed && cycle >= rst_fall_cycle + 4) begin
+      bank_reset_armed = 1'b0;
+      bank_zero_watch = '1;
+      if (bank_valid != '0) begin
+        fail($sformatf("bank valid %b at edge %0d after rst_n fell", bank_valid, cycle - rst_fall_cycle));
+        bank_zero_watch = '0;
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_zero_watch[bank]) begin
+        if (bank_valid[bank]) begin
+          bank_zero_watch[bank] = 1'b0;
+          if (!frame_may_run) begin
+            fail($sformatf("bank%0d: a word presented after rst_n with no frame started", bank));
+          end
+        end else if (bank_data[bank] !== '0 || bank_addr[bank] !== '0) begin
+          bank_zero_watch[bank] = 1'b0;
+          fail($sformatf("bank%0d: data %h address %h after rst_n, expected 0 until the next word", bank,
+                         bank_data[bank], bank_addr[bank]));
+        end
       end
     end
   endfunction
@@ -760,6 +918,13 @@ module galatea_cds_tb;
       aborted.delete();
     end
     exempt = !rst_n || cycle <= reset_exempt_until;
+
+    // Reset values after rst_n
+    if (ready_watch && cycle >= rst_fall_cycle + 6 && cycle <= ready_watch_end && unload_ready != '0) begin
+      fail($sformatf("unload ready %b at edge %0d after rst_n fell, before the next frame", unload_ready,
+                     cycle - rst_fall_cycle));
+    end
+    check_bank_reset();
 
     if (checks_on) begin
       check_unknowns();
@@ -850,8 +1015,21 @@ module galatea_cds_tb;
     clock_cycle();
   end
 
+  // hresetn moves only at falling hclk edges. A rst_n edge that meets a
+  // rising one can shift the main count by one, which the check's margin
+  // of one edge covers.
+  always @(posedge hclk) begin
+    fabric_reset_edges = hresetn ? 0 : fabric_reset_edges + 1;
+    main_reset_hclk_edges = (!rst_n && cycle >= rst_fall_cycle + 5) ? main_reset_hclk_edges + 1 : 0;
+  end
+
   always @(negedge hclk) begin
-    if (fabric_checks_on && hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    if (fabric_reset_edges > 0) begin
+      if (ahb_hrdata !== '0 || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("AHB in hresetn: hrdata %h hreadyout %b hresp %b, expected 0, 1 and 0", ahb_hrdata,
+                       ahb_hreadyout, ahb_hresp));
+      end
+    end else if (fabric_checks_on && hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       fail($sformatf("AHB: hreadyout %b hresp %b, expected 1 and 0", ahb_hreadyout, ahb_hresp));
     end
   end
@@ -886,6 +1064,29 @@ module galatea_cds_tb;
     end
     if (value[STATUS_FRAME_ACTIVE] && !value[STATUS_BUSY]) begin
       fail($sformatf("%s: STATUS.FRAME_ACTIVE without BUSY", where));
+    end
+
+    // Three hclk edges after the clk side has reset, its flags have passed
+    // both synchronizer stages.
+    if (!rst_n && main_reset_hclk_edges >= 3) begin
+      reset_status_checks++;
+      if (value[STATUS_CFG_VALID] !== 1'b0 || value[STATUS_FRAME_ACTIVE] !== 1'b0) begin
+        fail($sformatf("%s: STATUS reads %h during rst_n, expected CFG_VALID 0 and FRAME_ACTIVE 0", where, value));
+      end
+    end
+  endfunction
+
+  // A START transfer that rst_n let through restarts its frame and shows
+  // BUSY; otherwise every STATUS bit is 0 after both resets.
+  function automatic void check_status_both_resets(input logic [31:0] value, input string where);
+    if (value[STATUS_BUSY] === 1'b0 && value !== 32'd0) begin
+      fail($sformatf("%s: STATUS reads %h after both resets, expected 0", where, value));
+    end
+  endfunction
+
+  function automatic void check_status_fabric_reset(input logic [31:0] value, input string where);
+    if (config_known_valid && value[STATUS_CFG_VALID] !== 1'b1) begin
+      fail($sformatf("%s: STATUS.CFG_VALID reads 0 after hresetn alone", where));
     end
   endfunction
 
@@ -1001,6 +1202,20 @@ module galatea_cds_tb;
     restart_possible = restart;
     frame_clean = 1'b0;
     start_accepted = 1'b0;
+    ready_watch = 1'b1;
+    ready_watch_end = NEVER;
+    ready_quiet_from = cycle + 6;
+    bank_reset_armed = 1'b1;
+    config_known_valid = 1'b0;
+  endfunction
+
+  // A restarted frame may raise ready once the tile pins leave reset, four
+  // edges after the pin rises.
+  function automatic void note_main_release();
+    reset_exempt_until = cycle + 8;
+    if (restart_possible) begin
+      ready_watch_end = cycle + 4;
+    end
   endfunction
 
   // rst_n falls between clock edges, as the pin is asynchronous
@@ -1015,7 +1230,7 @@ module galatea_cds_tb;
     @(posedge clk);
     #(edge_fraction() * period_ns);
     rst_n = 1'b1;
-    reset_exempt_until = cycle + 8;
+    note_main_release();
   endtask
 
   // hresetn is asserted and released by the fabric on hclk edges
@@ -1026,13 +1241,6 @@ module galatea_cds_tb;
     if (!keeps_frame) begin
       frame_clean = 1'b0;
     end
-  endtask
-
-  task automatic release_fabric_reset();
-    @(negedge hclk);
-    hresetn = 1'b1;
-    registers = reset_config();
-    start_ignored = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1125,6 +1333,8 @@ module galatea_cds_tb;
     end
     frame_may_run = 1'b1;
     frame_clean = 1'b1;
+    ready_watch = 1'b0;
+    ready_quiet_from = NEVER;
     frame_number++;
     written_in_frame = 0;
     latency_in_frame = latency_exact;
@@ -1162,6 +1372,8 @@ module galatea_cds_tb;
     ahb_read(STATUS, where);
     if (ahb_results[0][STATUS_FRAME_ACTIVE] !== 1'b0 || ahb_results[0][STATUS_CFG_VALID] !== 1'b1) begin
       fail($sformatf("%s: STATUS reads %h after the frame, expected CFG_VALID 1 and FRAME_ACTIVE 0", where, ahb_results[0]));
+    end else begin
+      config_known_valid = 1'b1;
     end
     $display("frame %0d (%s): %0d x %0d words, rotate %0d, mirror %0d, %0d written, %0d at fixed latency",
              frame_number, where, frame_config.words, frame_config.rows, frame_config.rotate, frame_config.mirror,
@@ -1185,6 +1397,14 @@ module galatea_cds_tb;
                        words_per_tile(frame_config)));
       end
     end
+    if (accepted[0] == 0 && ready_quiet_from != NEVER) begin
+      for (int past = ready_quiet_from; past < ready_history.size(); past++) begin
+        if (ready_history[past] != '0) begin
+          fail($sformatf("%s: unload ready %b in cycle %0d after rst_n, and no frame ran", where, ready_history[past], past));
+          break;
+        end
+      end
+    end
     if (accepted[0] == 0) begin
       $display("%s: no frame ran after the reset", where);
     end else begin
@@ -1200,6 +1420,7 @@ module galatea_cds_tb;
     for (int poll = 0; poll < 40; poll++) begin
       ahb_read(STATUS, where);
       if (ahb_results[0][STATUS_CFG_VALID]) begin
+        config_known_valid = 1'b1;
         return;
       end
     end
@@ -1225,11 +1446,11 @@ module galatea_cds_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     note_main_fall(1'b0);
-    repeat (4) @(negedge hclk);
-    hresetn = 1'b1;
-    registers = reset_config();
-    start_ignored = 1'b0;
+    repeat (3) @(negedge hclk);
+    ahb_release_fabric = 1'b1;
     fabric_checks_on = 1'b1;
+    ahb_read(STATUS, "first read after power-on reset");
+    check_status_both_resets(ahb_results[0], "first read after power-on reset");
     release_main_reset();
     wait_cycles(12);
     checks_on = 1'b1;
@@ -1416,18 +1637,50 @@ module galatea_cds_tb;
   // ==========================================================================
   // Test: reset_main
   // ==========================================================================
+  // Every bank port stalled with its skid entries full, then rst_n held
+  // long enough for STATUS reads to see the clk side in reset.
+  task automatic reset_in_stall(input string where);
+    int checks;
+    wait_written(400);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stall_remaining[bank] = 400;
+    end
+    wait_cycles(40);
+    if (bank_valid != '1 || bank_ready != '0) begin
+      fail($sformatf("%s: bank valid %b ready %b, expected every port stalled with a word", where, bank_valid, bank_ready));
+    end
+    checks = reset_status_checks;
+    assert_main_reset(1'b0);
+    wait_cycles(24);
+    for (int read = 0; read < 4; read++) begin
+      ahb_push(1'b0, STATUS, 32'd0);
+    end
+    ahb_run({where, ": STATUS during rst_n"});
+    wait_cycles(4);
+    if (reset_status_checks == checks) begin
+      fail($sformatf("%s: no STATUS read fell inside rst_n", where));
+    end
+    release_main_reset();
+  endtask
+
   task automatic test_reset_main();
     string where;
-    for (int round = 0; round < 2; round++) begin
-      where = round == 0 ? "reset_main after one transfer" : "reset_main after two transfers";
+    string names [3];
+    names = '{"reset_main after one transfer", "reset_main after two transfers", "reset_main in a bank stall"};
+    for (int round = 0; round < 3; round++) begin
+      where = names[round];
       if (round == 1) begin
         run_frame(make_config(3, 4, 2, 1'b0), "reset_main second transfer");
       end
       begin_frame(make_config(10, 30, 6, 1'b0), 1'b1, 1'b1);
-      wait_written(1000);
-      assert_main_reset(1'b0);
-      wait_cycles(8);
-      release_main_reset();
+      if (round == 2) begin
+        reset_in_stall(where);
+      end else begin
+        wait_written(1000);
+        assert_main_reset(1'b0);
+        wait_cycles(8);
+        release_main_reset();
+      end
 
       // Accesses in the first cycle after the reset: every unload valid is
       // still up, and an AHB write and reads go out at once.
@@ -1436,6 +1689,9 @@ module galatea_cds_tb;
       ahb_push(1'b0, GEOMETRY, 32'd0);
       ahb_run({where, ": access in the first cycle after rst_n"});
       wait_cycles(60);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        stall_remaining[bank] = 0;
+      end
       if (unload_ready !== '0) begin
         fail($sformatf("%s: unload ready %b after rst_n with no frame started", where, unload_ready));
       end
@@ -1471,6 +1727,8 @@ module galatea_cds_tb;
         fail($sformatf("%s: WINDOW reads %h after the first write past hresetn", where, ahb_results[0]));
       end
       check_all_registers({where, ": registers after hresetn"});
+      ahb_read(STATUS, {where, ": STATUS after hresetn"});
+      check_status_fabric_reset(ahb_results[0], {where, ": STATUS after hresetn"});
 
       // The frame keeps running, so BUSY stays 1 and a START is ignored
       start_will_be_ignored = 1'b1;
@@ -1497,7 +1755,9 @@ module galatea_cds_tb;
       begin
         assert_fabric_reset(1'b0);
         repeat (fabric_cycles) @(negedge hclk);
-        release_fabric_reset();
+        ahb_release_fabric = 1'b1;
+        ahb_read(STATUS, "reset_both: first read after hresetn");
+        check_status_both_resets(ahb_results[0], "reset_both: first read after hresetn");
       end
     join
   endtask
@@ -1525,7 +1785,7 @@ module galatea_cds_tb;
           note_main_fall(1'b1);
           #(release_delay - 0.5);
           rst_n = 1'b1;
-          reset_exempt_until = cycle + 8;
+          note_main_release();
         end
         begin
           @(negedge hclk);
@@ -1583,12 +1843,15 @@ module galatea_cds_tb;
         assert_main_reset(1'b1);
         #(3.0 * period_ns);
         rst_n = 1'b1;
-        reset_exempt_until = cycle + 8;
+        note_main_release();
       end
       1: begin
         assert_fabric_reset(1'b0);
         repeat (2) @(negedge hclk);
-        release_fabric_reset();
+        ahb_release_fabric = 1'b1;
+        ahb_read(STATUS, "reset_min: first read after hresetn");
+        check_status_fabric_reset(ahb_results[0], "reset_min: first read after hresetn");
+        check_all_registers("reset_min: registers after hresetn");
       end
       default: begin
         @(negedge hclk);
@@ -1597,9 +1860,12 @@ module galatea_cds_tb;
         note_main_fall(1'b1);
         #(3.0 * period_ns);
         rst_n = 1'b1;
-        reset_exempt_until = cycle + 8;
+        note_main_release();
         repeat (2) @(negedge hclk);
-        release_fabric_reset();
+        ahb_release_fabric = 1'b1;
+        ahb_read(STATUS, "reset_min: first read after both resets");
+        check_status_both_resets(ahb_results[0], "reset_min: first read after both resets");
+        check_all_registers("reset_min: registers after both resets");
       end
     endcase
   endtask
@@ -1743,10 +2009,15 @@ module galatea_cds_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    cover_no_clamp = $test$plusargs("cover_no_clamp");
+    void'($value$plusargs("cover_dark_tile=%d", cover_dark_tile));
     for (int tile = 0; tile < TILES; tile++) begin
       unload_data[tile] = '0;
       gap_remaining[tile] = 0;
       accepted[tile] = 0;
+      for (int lane = 0; lane < CLUSTERS; lane++) begin
+        unclamped[tile][lane] = 0;
+      end
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       stall_remaining[bank] = 0;
@@ -1760,6 +2031,11 @@ module galatea_cds_tb;
     frame_config = reset_config();
 
     check_model_vectors();
+
+    // Sensor draw and cover points in the drain burst and the random runs
+    sensor_draw = test_name == "workload" || test_name == "random";
+    cover_required = sensor_draw;
+
     power_on_reset();
 
     case (test_name)
@@ -1798,6 +2074,7 @@ module galatea_cds_tb;
     $display("%s: %0d words written, %0d at fixed latency, %0d delayed by stalls or gaps, %0d cycles",
              test_name, written_total, latency_exact, latency_held, cycle);
     $display("%s: %0d catch-up steps and %0d BUSY tails checked", test_name, catchup_checks, busy_tail_checks);
+    report_cover();
     finish_bench();
   end
 
