@@ -35,6 +35,7 @@ step top_bench signoff run signoff/galatea_cds.toml --only lock,design,bench --o
 step tile_bench signoff run signoff/cds_tile.toml --only lock,design,bench --out build/ci/tile_bench
 step top_coverage_mutants signoff run signoff/galatea_cds.toml --only coverage,mutants --out build/ci/top_coverage_mutants
 step tile_coverage_mutants signoff run signoff/cds_tile.toml --only coverage,mutants --out build/ci/tile_coverage_mutants
+step mutant_ports make mutant-ports
 step model python3 -m pytest -q tests/
 step four_state bash tests/four_state.sh
 step lanes12 bash tests/lanes12.sh
