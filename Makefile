@@ -153,6 +153,7 @@ $(TOP)/1_synth.v: $(TOP_JSON) $(TOP_RTL) flow/scripts/synth.tcl flow/config.mk
 include flow/galatea_cds/top.mk
 include flow/pictures.mk
 include flow/checks/checks.mk
+include flow/checks/mutants.mk
 include flow/signoff.mk
 
 # ----------------------------------------------------------------------------

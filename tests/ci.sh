@@ -36,6 +36,8 @@ step tile_bench signoff run signoff/cds_tile.toml --only lock,design,bench --out
 step top_coverage_mutants signoff run signoff/galatea_cds.toml --only coverage,mutants --out build/ci/top_coverage_mutants
 step tile_coverage_mutants signoff run signoff/cds_tile.toml --only coverage,mutants --out build/ci/tile_coverage_mutants
 step mutant_ports make mutant-ports
+step mutant_ports_fails make mutant-ports-bad
+step bench_cover bash tests/bench_cover.sh
 step model python3 -m pytest -q tests/
 step four_state bash tests/four_state.sh
 step lanes12 bash tests/lanes12.sh
