@@ -1183,20 +1183,74 @@ runs are given in the following table.
 ==========================  ===========================================================
 Run                         Covers
 ==========================  ===========================================================
-``burst`` (tiles 2, 5)      no hold, one word every two cycles, fixed latency
+``burst`` (tiles 2, 5)      no hold, one word every two cycles, fixed latency, sensor
+                            data
 ``backpressure`` (1, 6)     hold patterns of the arbiter's global hold under bank stalls
 ``catchup`` (3, 4)          misses and the two-cycle catch-up steps of section 4.5
-``reset`` (7, 0)            ``rst_n`` in mid-stall with words in both entries, once for
-                            six cycles with a fixed word on ``unload_data``, after
+``reset`` (7, 0)            ``rst_n`` in mid-stall with words in both entries, with
+                            ``hold`` high through the reset in every second round, once
+                            for six cycles with a fixed word on ``unload_data``, after
                             which ``out_data`` must hold that word's result until the
                             next frame delivers (section 3.5)
-``random`` (5)              all of the above at random
+``random`` (5)              all of the above at random, sensor data
 ==========================  ===========================================================
 
 Every run with holds counts the words written into the second entry and fails
 at its end if there were none, or if a written word was neither sent at its
 predicted slot nor dropped by a reset. With ``+model_no_second`` the model
 loses its second entry, and those runs fail.
+
+The ``burst`` and ``random`` runs draw sensor data, so that most results stay
+off the clamp and the data checks see every bit of them. The draw is given in
+the following table. Each code is sent in Gray code.
+
+==================  ============================================  ===============
+Quantity            Value                                         Share
+==================  ============================================  ===============
+offset              pedestal, 0 to 256                            12 of 16 frames
+offset              -32 to -1                                     3 of 16 frames
+offset              -4096 to 4095                                 1 of 16 frames
+dark level          32 to 256                                     each word
+reset code          dark level -16 to +16                         each cluster
+signal code         reset code plus a light level drawn evenly    each cluster
+                    up to full scale
+random word         all 576 bits random                           1 of 8 words
+==================  ============================================  ===============
+
+The other runs draw the offset from -4096 to 4095 with each extreme in one
+frame of six, and send fully random words.
+
+Cover points are counted on every word whose ``out_valid`` and ``out_data``
+agree with the model. They are an unclamped result (0 < r < 4095) in each of
+the 24 slots, a result clamped at 0 and a result clamped at 4095. Every run
+prints the counts, and ``burst`` and ``random`` fail at their end on any cover
+point never hit. In those runs about nine results in ten are unclamped.
+
+After every reset, the one at power-up included, the bench checks the reset
+values of section 5.1 in every cycle from the first edge that samples ``rst_n``
+low until the next ``frame_start``. ``unload_ready``, ``out_valid`` and ``miss``
+must be 0 and ``idle`` 1. ``scan_out`` must be 0 in every cycle. ``out_data``
+and ``out_addr`` have no reset value (interface specification, section 2.2),
+but their registers are clocked through the reset (section 3.5). ``out_data``
+is checked after the six-cycle reset as the table above gives.
+
+The address counter has no reset and the control takes the reset one edge
+after the pin, so a word can still enter the head at the edge that follows the
+first low sample of ``rst_n``. The address register loads the counter at every
+edge of the registered reset. After a reset that aborts a frame, ``out_addr``
+must therefore hold the address (section 4.3) of the first word of that frame
+not yet in the head. The words counted are those that entered up to the
+following edge when ``rst_n`` is low for two cycles or more, and up to the
+first low sample when it is low for one cycle. The check runs from the second
+edge after the first low sample until the next frame's first word enters the
+head.
+
+``tests/tile_bench_cases.sh`` shows these checks failing on two broken inputs
+under ``tests/cases/``. With every frame's offset fixed at -4096
+(``tile_blind_offset.args``) ``burst`` must fail on the 24 unclamped points
+and on the clamp at 4095 and on nothing else. With the address register left
+out of the reset (``tile_address_no_reset.patch``, applied to a copy of the
+RTL) ``reset`` must fail first on ``out_addr`` after ``rst_n``.
 
 11.3 Other checks
 -----------------

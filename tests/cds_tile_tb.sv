@@ -164,6 +164,10 @@ module cds_tile_tb;
   frame_config_t   next_config;
   bit              reset_word_on = 1'b0;
   logic [575:0]    reset_word;
+  bit              hold_force    = 1'b0;
+  bit              sensor_draw   = 1'b0;
+  bit              offset_fixed  = 1'b0;
+  int              fixed_offset  = 0;
 
   // Model: committed frame, hold samples H(n), H(n-1) and H(n-2), phases
   frame_config_t   frame;
@@ -202,6 +206,24 @@ module cds_tile_tb;
   logic [287:0]    flush_result;
   int              flush_checks    = 0;
 
+  // Reset values and the address left by a reset
+  int              reset_edges      = 0;
+  bit              reset_values_due = 1'b0;
+  int              reset_checks     = 0;
+  int              resets_held      = 0;
+  int              head_entries     = 0;
+  int              entries_at_reset = 0;
+  bit              address_due      = 1'b0;
+  logic [17:0]     reset_address;
+  int              address_start    = 0;
+  int              address_checks   = 0;
+
+  // Cover points of the checked results
+  bit              cover_due        = 1'b0;
+  int              cover_unclamped [CLUSTERS];
+  int              cover_low        = 0;
+  int              cover_high       = 0;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -237,8 +259,36 @@ module cds_tile_tb;
     return int'(random_word() % (limit > 0 ? limit : 1));
   endfunction
 
+  function automatic logic [11:0] binary_to_gray(input logic [11:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // Reset code near the word's dark level, signal code above it by the light
+  function automatic logic [23:0] sensor_cluster(input int dark);
+    int reset_level;
+    int signal_level;
+    reset_level = dark - 16 + random_below(33);
+    signal_level = reset_level + random_below(4096 - reset_level);
+    return {binary_to_gray(12'(signal_level)), binary_to_gray(12'(reset_level))};
+  endfunction
+
+  function automatic logic [575:0] sensor_word();
+    logic [575:0] word;
+    int           dark;
+    dark = 32 + random_below(225);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      word[24*cluster +: 24] = sensor_cluster(dark);
+    end
+    return word;
+  endfunction
+
+  // In the sensor draw one word in eight stays fully random, so that both
+  // clamps are still reached.
   function automatic logic [575:0] random_unload_word();
     logic [575:0] word;
+    if (sensor_draw && random_below(8) != 0) begin
+      return sensor_word();
+    end
     for (int part = 0; part < 18; part++) begin
       word[32*part +: 32] = random_word();
     end
@@ -246,6 +296,16 @@ module cds_tile_tb;
   endfunction
 
   function automatic logic [12:0] random_offset();
+    if (offset_fixed) begin
+      return 13'(fixed_offset);
+    end
+    if (sensor_draw) begin
+      case (random_below(16))
+        0, 1, 2: return 13'(-(1 + random_below(32)));
+        3:       return 13'(random_word());
+        default: return 13'(random_below(257));
+      endcase
+    end
     case (random_below(6))
       0:       return 13'h1000;
       1:       return 13'h0FFF;
@@ -387,10 +447,67 @@ module cds_tile_tb;
     return 1'b1;
   endfunction
 
+  // Values that the first edge sampling rst_n low sets, held until the
+  // next frame_start
+  function automatic void check_reset_values();
+    string where;
+    where = $sformatf("%0d edges after rst_n was first sampled low", reset_edges);
+    if (reset_edges == 0) begin
+      where = "after rst_n, before the next frame";
+    end
+    if (unload_ready !== 1'b0) begin
+      fail($sformatf("%s: unload_ready %b, reset value 0", where, unload_ready));
+    end
+    if (out_valid !== '0) begin
+      fail($sformatf("%s: out_valid %b, reset value 0", where, out_valid));
+    end
+    if (miss !== 1'b0) begin
+      fail($sformatf("%s: miss %b, reset value 0", where, miss));
+    end
+    if (idle !== 1'b1) begin
+      fail($sformatf("%s: idle %b, reset value 1", where, idle));
+    end
+    reset_checks++;
+  endfunction
+
+  function automatic void count_cover();
+    logic [11:0] result;
+    for (int slot = 0; slot < CLUSTERS; slot++) begin
+      result = out_data[12*slot +: 12];
+      if (result == 12'd0) begin
+        cover_low++;
+      end else if (result == 12'd4095) begin
+        cover_high++;
+      end else begin
+        cover_unclamped[slot]++;
+      end
+    end
+  endfunction
+
   // Ports of cycle n against the model, before its closing edge
   function automatic void check_outputs();
     logic [BANKS-1:0] want_valid;
     string            origin;
+
+    if (scan_out !== 4'b0000) begin
+      fail($sformatf("scan_out %b, tied to 0 in the RTL", scan_out));
+    end
+
+    // The address register is clocked through the reset and then loads
+    // only when a word enters the head.
+    if (address_due && cycle >= address_start) begin
+      if (out_addr !== reset_address) begin
+        fail($sformatf("out_addr %0d after rst_n, expected %0d, the address of word %0d of the aborted frame",
+                       out_addr, reset_address, entries_at_reset));
+      end
+      address_checks++;
+    end
+
+    if (reset_values_due) begin
+      check_reset_values();
+      check_flush();
+      return;
+    end
 
     if ($isunknown({unload_ready, out_valid, miss, idle})) begin
       fail($sformatf("unknown control output: ready %b out_valid %b miss %b idle %b",
@@ -412,6 +529,8 @@ module cds_tile_tb;
       end
       if (out_data !== head.data) begin
         fail($sformatf("word %0d%s: out_data %h, expected %h", head.index, origin, out_data, head.data));
+      end else begin
+        count_cover();
       end
       if (head.second) begin
         second_sends++;
@@ -440,8 +559,11 @@ module cds_tile_tb;
     if (idle !== !frame_busy()) begin
       fail($sformatf("idle %b, expected %b", idle, !frame_busy()));
     end
+    check_flush();
+  endfunction
 
-    // Head after a reset that clocked every data stage
+  // Head after a reset that clocked every data stage
+  function automatic void check_flush();
     if (flush_due) begin
       if (out_data !== flush_result) begin
         fail($sformatf("out_data %h after a %0d-cycle reset, expected %h from the word on unload_data",
@@ -451,24 +573,45 @@ module cds_tile_tb;
     end
   endfunction
 
+  function automatic logic [17:0] word_address(input int index);
+    return bank_address(frame.tile, index / int'(frame.words), index % int'(frame.words), int'(frame.words),
+                        frame.mirror);
+  endfunction
+
   // Moves at the edge that ends cycle n. start and reset are the pins that
   // this edge samples, next_hold is H(n+1).
+  // The tile's control takes the reset one edge after the pins, so the
+  // model keeps its moves for that edge too. A head word whose send slot
+  // falls in it is not sent, because out_valid is already held at 0.
   function automatic void model_step(input bit handshake, input bit next_hold, input bit start, input bit reset);
     bit    pipe_active;
     bit    deliver;
+    bit    reset_follows;
     slot_t delivered;
 
     pipe_active = !held_before;
     miss_due = 1'b0;
+    reset_follows = reset_edges == 1;
+
+    if (reset && reset_edges == 0 && armed && head.word && second.word && next_hold) begin
+      resets_held++;
+    end
 
     if (armed) begin
 
       // Send slot, second entry moves up
       if (send_slot()) begin
+        if (reset_follows && head.word && head.second) begin
+          second_dropped++;
+        end
         head = '0;
         if (held_last && held_before) begin
           head = second;
           second = '0;
+          if (head.word) begin
+            head_entries++;
+            address_due = 1'b0;
+          end
         end
       end
 
@@ -493,6 +636,10 @@ module cds_tile_tb;
             fail("model delivers a slot into a full head");
           end
           head = delivered;
+          if (delivered.word) begin
+            head_entries++;
+            address_due = 1'b0;
+          end
         end else begin
           if (second.full) begin
             fail("model delivers a slot into a full second entry");
@@ -521,7 +668,7 @@ module cds_tile_tb;
         pipe_words.push_back(word_slot(unload_data));
         pipe_left.push_back(PIPE_STAGES);
         accepted++;
-      end else if (ready_expected()) begin
+      end else if (ready_expected() && !reset_follows) begin
         misses_seen++;
         if (!held_last && !held_now) begin
           miss_due = 1'b1;
@@ -543,17 +690,35 @@ module cds_tile_tb;
     held_now = next_hold;
     hold_at[cycle + 1] = next_hold;
 
-    if (reset) begin
+    // Reset: values at once, moves and address one edge later
+    if (reset && reset_edges == 0) begin
+      reset_values_due = 1'b1;
+      entries_at_reset = head_entries;
+    end
+    if (reset_follows) begin
       if (armed) begin
         second_dropped += int'(second.word) + int'(head.word && head.second);
+        if (reset) begin
+          entries_at_reset = head_entries;
+        end
+        if (frame.words != 0) begin
+          reset_address = word_address(entries_at_reset);
+          address_start = cycle + 2;
+          address_due = 1'b1;
+        end
       end
       armed = 1'b0;
       clear_model();
-    end else if (start) begin
+    end
+    reset_edges = reset ? reset_edges + 1 : 0;
+
+    if (start) begin
       if (frame_busy()) begin
         fail("frame start with words still in the tile");
       end
       flush_due = 1'b0;
+      reset_values_due = 1'b0;
+      head_entries = 0;
       clear_model();
       frame = next_config;
       armed = 1'b1;
@@ -589,6 +754,9 @@ module cds_tile_tb;
   endfunction
 
   function automatic bit next_hold_value();
+    if (hold_force) begin
+      return 1'b1;
+    end
     if (hold_plan.size() == 0) begin
       plan_holds();
     end
@@ -644,7 +812,7 @@ module cds_tile_tb;
     end
 
     // Nothing is judged before reset has acted
-    if (reset_samples >= 2) begin
+    if (reset_samples > 0) begin
       check_outputs();
     end
 
@@ -739,6 +907,8 @@ module cds_tile_tb;
   task automatic test_burst();
     frame_config_t setup;
     int            words;
+    sensor_draw = 1'b1;
+    cover_due = 1'b1;
     hold_mode = HOLD_NONE;
     miss_percent = 0;
     for (int frame_number = 0; frame_number < 6; frame_number++) begin
@@ -834,7 +1004,11 @@ module cds_tile_tb;
       end else begin
         fail($sformatf("reset round %0d: both entries never held a word", round));
       end
+
+      // Even rounds keep hold high through the reset
+      hold_force = round % 2 == 0;
       apply_reset(1 + round % 4);
+      hold_force = 1'b0;
       hold_plan.delete();
       hold_mode = HOLD_NONE;
       miss_percent = 0;
@@ -862,8 +1036,8 @@ module cds_tile_tb;
       hold_mode = HOLD_STALL;
       hold_gap_max = 4;
 
-      // A small offset keeps most results off the clamp, where a stale word
-      // could still match.
+      // A small offset and a sensor word keep the results off the clamp,
+      // where a stale word could still match.
       long_reset_setup = make_config(12 + random_below(14), 4, random_below(32), random_below(2) == 1);
       long_reset_setup.offset = 13'(random_below(64));
       start_frame(long_reset_setup);
@@ -877,12 +1051,14 @@ module cds_tile_tb;
 
       // The edge that first samples rst_n low can still load the unload
       // register on ready, so the fixed word goes on the bus one edge later.
-      reset_word = random_unload_word();
+      reset_word = sensor_word();
       reset_left = FLUSH_RESET;
+      hold_force = 1'b1;
       tick();
       reset_word_on = 1'b1;
       wait_cycles(FLUSH_RESET - 1);
       reset_word_on = 1'b0;
+      hold_force = 1'b0;
       hold_plan.delete();
       hold_mode = HOLD_NONE;
       tick();
@@ -898,6 +1074,8 @@ module cds_tile_tb;
 
   // Everything at once
   task automatic test_random();
+    sensor_draw = 1'b1;
+    cover_due = 1'b1;
     hold_mode = HOLD_ANY;
     miss_percent = 6;
     miss_run_max = 3;
@@ -928,6 +1106,44 @@ module cds_tile_tb;
     end
   endfunction
 
+  // Every lane unclamped, and both clamps, in the runs of the sensor draw
+  function automatic void check_cover();
+    string lane_counts;
+    string missing;
+    lane_counts = "";
+    missing = "";
+    for (int slot = 0; slot < CLUSTERS; slot++) begin
+      lane_counts = {lane_counts, $sformatf(" %0d", cover_unclamped[slot])};
+      if (cover_unclamped[slot] == 0) begin
+        missing = {missing, $sformatf(", unclamped in lane %0d", slot)};
+      end
+    end
+    if (cover_low == 0) begin
+      missing = {missing, ", clamped at 0"};
+    end
+    if (cover_high == 0) begin
+      missing = {missing, ", clamped at 4095"};
+    end
+    $display("%s: cover, unclamped results by lane:%s", test_name, lane_counts);
+    $display("%s: cover, results clamped at 0: %0d, clamped at 4095: %0d", test_name, cover_low, cover_high);
+    if (cover_due && missing != "") begin
+      fail($sformatf("cover points never hit: %s", missing.substr(2, missing.len() - 1)));
+    end
+  endfunction
+
+  function automatic void check_resets();
+    $display("%s: reset values checked in %0d cycles, out_addr after rst_n in %0d", test_name, reset_checks,
+             address_checks);
+    $display("%s: %0d resets with hold high and words in both entries", test_name, resets_held);
+    if (reset_checks == 0) begin
+      fail("reset values were never checked");
+    end
+    if (test_name == "reset" && (address_checks == 0 || resets_held == 0)) begin
+      fail($sformatf("reset: out_addr checked in %0d cycles after rst_n, %0d resets with hold high in mid-stall",
+                     address_checks, resets_held));
+    end
+  endfunction
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -941,6 +1157,9 @@ module cds_tile_tb;
 
     // Without the second entry the model must fail the stall runs
     model_no_second = $test$plusargs("model_no_second");
+
+    // One offset for every frame, for the cover point case
+    offset_fixed = $value$plusargs("offset=%d", fixed_offset);
 
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     frame = '0;
@@ -969,6 +1188,8 @@ module cds_tile_tb;
       $display("%s: out_data checked in %0d cycles after the %0d-cycle reset", test_name, flush_checks, FLUSH_RESET);
     end
     check_second_entry();
+    check_resets();
+    check_cover();
     $display("%s: %0d cycles", test_name, cycle);
     finish_bench();
   end
