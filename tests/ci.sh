@@ -38,6 +38,7 @@ step tile_coverage_mutants signoff run signoff/cds_tile.toml --only coverage,mut
 step mutant_ports make mutant-ports
 step mutant_ports_fails make mutant-ports-bad
 step bench_cover bash tests/bench_cover.sh
+step tile_bench_cases bash tests/tile_bench_cases.sh
 step model python3 -m pytest -q tests/
 step four_state bash tests/four_state.sh
 step lanes12 bash tests/lanes12.sh
