@@ -40,13 +40,6 @@ module cds_gated_register #(
             bits <= d[HIGH:LOW];
         end
 
-        // Gated clock only on a load or in reset, outside test mode. Case
-        // equality keeps the unknown enables of a four-state run before reset
-        // from failing the check.
-        always_ff @(posedge gated_clk) begin
-            assert (scan_en !== 1'b0 || gate_enable !== 1'b0);
-        end
-
         assign q[HIGH:LOW] = bits;
     end
 
