@@ -209,8 +209,27 @@ def benches():
     }
 
 
+# Assertions of the design's requirements, added to the scratch copy only:
+# the mutant check simulates a netlist that Yosys writes without them, and
+# an assertion in the RTL itself changed the synthesized netlist.
+def add_checks(modules):
+    for path in sorted((ROOT / "tests/cases/mutant_checks").glob("*.toml")):
+        check = tomllib.loads(path.read_text())
+        for key in ("module", "from", "to"):
+            if key not in check:
+                raise Failure(f"{path}: no '{key}'")
+        if check["module"] not in modules:
+            raise Failure(f"{path}: module {check['module']} is not among the sources")
+        text = modules[check["module"]]["text"]
+        if text.count(check["from"]) != 1:
+            raise Failure(f"{path}: the text to change occurs {text.count(check['from'])} times "
+                          f"in {check['module']}")
+        modules[check["module"]]["text"] = text.replace(check["from"], check["to"])
+
+
 def build(name, bench, mutants, out):
     modules = read_modules(bench["files"])
+    add_checks(modules)
     texts, copies = specialise(modules, bench["dut"], mutants)
     shutil.rmtree(out, ignore_errors=True)
     source = out / "rtl"
