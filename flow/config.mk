@@ -98,6 +98,19 @@ export WNS_TARGET             = -47
 export PNR_DONT_USE           = *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG* \
                                 ASYNC_DFF* DFFASRHQNx1*
 export PORT_BUFFER            = BUFx2_ASAP7_75t_$(PRIMARY_VT)
+export PLACE_SLEW_MARGIN      = 0
+export PLACE_CAP_MARGIN       = 0
+
+# Edge buffers beside block inputs and output ports whose driver lies
+# farther than the distance (um). The tile has none.
+export EDGE_BUFFER_DISTANCE   =
+export BLOCK_INPUT_BUFFER     =
+export BLOCK_CLOCK_PINS       =
+export PORT_EDGE_BUFFER       =
+
+# Scripts that report on the placed level, and the placed abstract
+export PLACE_REPORTS          =
+export PLACE_ABSTRACT         = 1
 
 # Repair removes synthesis buffers and adds its own, so the placed
 # utilization may move either way from the start.
@@ -198,9 +211,13 @@ export STREAM_LAYERS          = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS               = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Clock edge at a tile's clk pin that the tile's timing views assume, in ps
-# by corner: the slowest of the eight on the routed top of run full-01. The
-# flat timing covers what a different edge on a later tree changes.
-export TILE_CLOCK_SLEW        = SS 46.7 TT 39.9 FF 37.1
+# by corner: the middle of the eight pins' edges on the routed top of run
+# full-07 (37.4 to 49.4 ps at SS, 31.3 to 41.9 at TT, 29.0 to 38.6 at FF).
+# make check-tile-clock-edge fails when any pin's edge differs by more than
+# the tolerance (ps), which moves the views' clock-to-output arcs by at
+# most 2.4 ps.
+export TILE_CLOCK_SLEW           = SS 43.4 TT 36.6 FF 33.8
+export TILE_CLOCK_SLEW_TOLERANCE = 8
 
 # Data inputs of the tile's timing views, on trial (run full-05): the edge
 # (ps by corner) at which the model's single setup and hold values are

@@ -62,6 +62,8 @@ step scan_shift_top make scan-shift-top SCAN_TILE_DB=build/cds_tile/6_final.odb 
 step four_state bash tests/four_state.sh
 step flat_timing make flat-timing
 step clock_tree make check-clock-tree
+step tile_clock_edge make check-tile-clock-edge
+step handoff_sdc make check-handoff-sdc
 step ir_instances make check-ir-instances
 step vt_mix make vt-mix-top VT_TOP_INPUT=build/galatea_cds/6_final.odb VT_TILE_INPUT=build/cds_tile/6_final.odb
 step utilization_tile make utilization-tile UTIL_TILE_DB=build/cds_tile/6_2_route.odb

@@ -71,8 +71,13 @@ FLAT_TOP_SPEF    ?= $(TOP)/6_final_CORNER.spef
 FLAT_TILE_SPEF   ?= $(TILE)/6_final_CORNER.spef
 FLAT_BAD_DIR      = $(CHECKS_DIR)/flat_timing_bad
 
+# Edge at each output port with the SDC's load, at most 150 ps at SS
+# (specification)
+FLAT_PORT_EDGE_LIMIT = 150
+
 # Settings of one session: corner, mode, constraints, report folder
 flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_REPORT_DIR=$(4) \
+           FLAT_PORT_EDGE_LIMIT=$(FLAT_PORT_EDGE_LIMIT) \
            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
            FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) \
            FLAT_TILE_SPEF=$(subst CORNER,$(1),$(FLAT_TILE_SPEF))
@@ -92,8 +97,8 @@ flat-timing:
 	exit $$status
 
 # Unload data past its budget fails setup into the tiles, a 20 ps slew
-# limit fails the slew count, and a tile SPEF that does not exist stops
-# the run.
+# limit fails the slew count, 200 fF on the bank data ports fails the port
+# edges, and a tile SPEF that does not exist stops the run.
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD_DIR)
 	@if env $(call flat_env,SS,func,tests/cases/flat_timing_late_unload.sdc,$(FLAT_BAD_DIR)) \
@@ -108,6 +113,12 @@ flat-timing-bad:
 	fi
 	grep -E '^(FAIL|pins over)' $(FLAT_BAD_DIR)/tight_slew.log
 	grep -q '^FAIL slew' $(FLAT_BAD_DIR)/tight_slew.log
+	@if env $(call flat_env,SS,func,tests/cases/flat_timing_heavy_port_load.sdc,$(FLAT_BAD_DIR)) \
+	        $(STA) flow/checks/flat_timing.tcl > $(FLAT_BAD_DIR)/heavy_port_load.log 2>&1; then \
+	    echo "flat_timing passed tests/cases/flat_timing_heavy_port_load.sdc, which must fail"; exit 1; \
+	fi
+	grep -E '^(FAIL|output port edge)' $(FLAT_BAD_DIR)/heavy_port_load.log
+	grep -q '^FAIL port_edges' $(FLAT_BAD_DIR)/heavy_port_load.log
 	@if env $(call flat_env,SS,func,constraints/galatea_cds.func.sdc,$(FLAT_BAD_DIR)) \
 	        FLAT_TILE_SPEF=$(FLAT_BAD_DIR)/absent.spef \
 	        $(STA) flow/checks/flat_timing.tcl > $(FLAT_BAD_DIR)/missing_spef.log 2>&1; then \

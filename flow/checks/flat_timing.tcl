@@ -190,6 +190,29 @@ set slew_count [llength $slew_rows]
 set slew_worst [expr {$slew_count ? [lindex $slew_rows 0 2] : "none"}]
 
 # ----------------------------------------------------------------------------
+# Edge at every output port
+# ----------------------------------------------------------------------------
+# The sign-off judges no port's edge. Each output port's edge at the SDC's
+# load must stay within FLAT_PORT_EDGE_LIMIT (ps); the slow corner sets it.
+set port_rows {}
+foreach port [all_outputs] {
+    set edge [get_property $port slew_max]
+    if {![string is double -strict $edge]} {
+        fail "output port [get_full_name $port] has no edge"
+    }
+    lappend port_rows [list [get_full_name $port] $edge]
+}
+set port_rows [lsort -real -decreasing -index 1 $port_rows]
+set port_limit $::env(FLAT_PORT_EDGE_LIMIT)
+set port_over 0
+foreach row $port_rows {
+    if {[lindex $row 1] > $port_limit} {
+        incr port_over
+    }
+}
+set port_worst [lindex $port_rows 0]
+
+# ----------------------------------------------------------------------------
 # Paths across the tile boundary
 # ----------------------------------------------------------------------------
 
@@ -255,6 +278,8 @@ puts [format "%-26s %10d" "pins over their slew limit" $slew_count]
 foreach row [lrange $slew_rows 0 9] {
     puts [format "  slew %7.1f ps, limit %6.1f ps at %s" [lindex $row 2] [lindex $row 1] [lindex $row 0]]
 }
+puts [format "%-26s %10.1f ps at %s, limit %s ps, %d over it" "output port edge" \
+    [lindex $port_worst 1] [lindex $port_worst 0] $port_limit $port_over]
 
 # ----------------------------------------------------------------------------
 # Path report
@@ -268,6 +293,13 @@ foreach {label value} $figures {
 puts [format "%-26s %10d" "pins over their slew limit" $slew_count]
 foreach row $slew_rows {
     puts [format "  slew %7.1f ps, limit %6.1f ps at %s" [lindex $row 2] [lindex $row 1] [lindex $row 0]]
+}
+set listed 0
+puts "\noutput port edges over $port_limit ps and the ten slowest"
+foreach row $port_rows {
+    if {[lindex $row 1] > $port_limit || [incr listed] <= 10} {
+        puts [format "  edge %7.1f ps at %s" [lindex $row 1] [lindex $row 0]]
+    }
 }
 foreach side {max min} {
     puts "\nworst $side paths"
@@ -295,6 +327,11 @@ if {$hold_worst < 0} {
 if {$slew_count > 0} {
     lappend failed slew
     puts "FAIL slew: $slew_count pins over their limit, worst $slew_worst ps"
+}
+if {$port_over > 0} {
+    lappend failed port_edges
+    puts [format "FAIL port_edges: %d output ports over %s ps, worst %.1f ps at %s" \
+        $port_over $port_limit [lindex $port_worst 1] [lindex $port_worst 0]]
 }
 # A level timed without parasitics leaves the check incomplete.
 foreach level {top tiles} {

@@ -63,15 +63,25 @@ export TOP_MESH_PITCH    = 5.4
 export TOP_MAX_ROUTING_LAYER = M7
 export TOP_PLACE_DENSITY     = 0.6
 
-# Edge buffers beside tile inputs whose driver is farther than the
-# distance (um), and beside output ports whose edge at SS, estimated at
-# placement, is over the slew (ps). The tile input's buffer is the SDC's
-# driving cell, at which the tile's views take their values.
-export TOP_EDGE_DISTANCE     = 20
-export TOP_PORT_EDGE_SLEW    = 200
-export TOP_TILE_INPUT_BUFFER = BUFx2_ASAP7_75t_L
-export TOP_PORT_EDGE_BUFFER  = BUFx4f_ASAP7_75t_$(PRIMARY_VT)
-export TILE_CLOCKS           = clk
+# Edge buffers beside tile inputs and output ports whose driver is farther
+# than the distance (um). The tile input's buffer is the SDC's driving
+# cell, at which the tile's views take their values.
+TOP_EDGE_DISTANCE            = 20
+TOP_TILE_INPUT_BUFFER        = BUFx2_ASAP7_75t_L
+TOP_PORT_EDGE_BUFFER         = BUFx4f_ASAP7_75t_$(PRIMARY_VT)
+
+# The placement stages read the top's values under the common names.
+TOP_PLACE_ENV    = LEVEL_CHECKS=flow/galatea_cds/tile_views.tcl \
+                   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+                   PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+                   PLACE_SLEW_MARGIN=$(SLEW_MARGIN) \
+                   PLACE_CAP_MARGIN=$(CAP_MARGIN) \
+                   EDGE_BUFFER_DISTANCE=$(TOP_EDGE_DISTANCE) \
+                   BLOCK_INPUT_BUFFER=$(TOP_TILE_INPUT_BUFFER) \
+                   BLOCK_CLOCK_PINS=clk \
+                   PORT_EDGE_BUFFER=$(TOP_PORT_EDGE_BUFFER) \
+                   PLACE_REPORTS=flow/galatea_cds/crossbar.tcl \
+                   PLACE_ABSTRACT=0
 
 # Chains of the top's own flops: clock, chain count, first scan port. The
 # tile chains use scan_in and scan_out 0 to 31 inside the tiles.
@@ -115,8 +125,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_3_pins.odb flow/galatea_cds/pdn.tcl $(TOP_PNR_S
 $(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb $(TOP_TILE_VIEWS) flow/scripts/scan_replace.tcl $(TOP_PNR_SCRIPTS)
 	$(call run_stage,$(TOP),3_scan,$(TOP_RUN) flow/scripts/scan_replace.tcl)
 
-$(TOP)/4_1_gpl.odb: $(TOP)/3_scan.odb flow/galatea_cds/global_place.tcl constraints/galatea_cds.func.sdc $(TOP_PNR_SCRIPTS)
-	$(call run_stage,$(TOP),4_1_gpl,$(TOP_RUN) flow/galatea_cds/global_place.tcl)
+$(TOP)/4_1_gpl.odb: $(TOP)/3_scan.odb flow/scripts/global_place.tcl constraints/galatea_cds.func.sdc $(TOP_PNR_SCRIPTS)
+	$(call run_stage,$(TOP),4_1_gpl,env $(TOP_PLACE_ENV) $(TOP_RUN) flow/scripts/global_place.tcl)
 
 # The top's own scan outputs get their port buffers in the clock-tree stage.
 # Its own scan inputs get none.
@@ -124,8 +134,9 @@ $(TOP)/4_2_stitch.odb: $(TOP)/4_1_gpl.odb flow/scripts/scan_stitch.tcl $(TOP_PNR
 	$(call run_stage,$(TOP),4_2_stitch,env $(TOP_ENV) $(TOP_VIEWS_ENV) \
 	    SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_PORT_BUFFERS=0 $(OPENROAD) flow/scripts/scan_stitch.tcl)
 
-$(TOP)/4_3_place.odb: $(TOP)/4_2_stitch.odb flow/galatea_cds/place.tcl constraints/galatea_cds.func.sdc $(TOP_PNR_SCRIPTS)
-	$(call run_stage,$(TOP),4_3_place,$(TOP_RUN) flow/galatea_cds/place.tcl)
+$(TOP)/4_3_place.odb: $(TOP)/4_2_stitch.odb flow/scripts/place.tcl flow/galatea_cds/crossbar.tcl \
+        constraints/galatea_cds.func.sdc $(TOP_PNR_SCRIPTS)
+	$(call run_stage,$(TOP),4_3_place,env $(TOP_PLACE_ENV) $(TOP_RUN) flow/scripts/place.tcl)
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -342,6 +353,50 @@ check-clock-tree-bad: $(TOP)/6_final.v $(TILE)/6_final.v flow/checks/clock_tree.
 .PHONY: check-clock-tree-case
 check-clock-tree-case:
 	$(call clock_check,$(CLOCK_CHECK_CASE),case)
+
+# ----------------------------------------------------------------------------
+# Clock edge at the tile pins against the tile's views
+# ----------------------------------------------------------------------------
+.PHONY: check-tile-clock-edge check-tile-clock-edge-bad
+
+TILE_EDGE_LOGS = $(TOP)/logs/tile_clock_edge
+TILE_EDGE_ENV  = TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final_%C.spef \
+                 TILE_LIB=$(TILE_VIEWS)/cds_tile_%C.lib
+
+# The corners run side by side; a run without its verdict line fails.
+define tile_edge_check
+	@mkdir -p $(TILE_EDGE_LOGS)
+	@for corner in $(TOP_CORNERS); do \
+	    env $(TILE_EDGE_ENV) CHECK_CORNER=$$corner TILE_CLOCK_SLEW="$(1)" \
+	        sta -no_init -no_splash -exit flow/checks/tile_clock_edge.tcl \
+	        > $(TILE_EDGE_LOGS)/$(2)_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	failed=0; \
+	for corner in $(TOP_CORNERS); do \
+	    log=$(TILE_EDGE_LOGS)/$(2)_$$corner.log; \
+	    grep '^u_tile' $$log || true; \
+	    grep '^\(PASS\|FAIL\) tile_clock_edge' $$log || echo "FAIL tile_clock_edge $$corner: no verdict, see $$log"; \
+	    grep -q '^PASS tile_clock_edge' $$log || failed=1; \
+	done; \
+	echo "check_tile_clock_edge: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$failed
+endef
+
+check-tile-clock-edge: $(TOP)/6_final.v flow/checks/tile_clock_edge.tcl
+	$(call tile_edge_check,$(TILE_CLOCK_SLEW),check)
+
+# Views written for a 10 ps edge at every corner must fail.
+check-tile-clock-edge-bad: $(TOP)/6_final.v flow/checks/tile_clock_edge.tcl
+	@if $(MAKE) --no-print-directory check-tile-clock-edge-case > $(TILE_EDGE_LOGS)_bad.log 2>&1; then \
+	    echo "check_tile_clock_edge passed views at a 10 ps edge, which must fail"; exit 1; \
+	fi
+	grep '^FAIL' $(TILE_EDGE_LOGS)_bad.log
+	grep -q '^FAIL tile_clock_edge SS' $(TILE_EDGE_LOGS)_bad.log
+
+.PHONY: check-tile-clock-edge-case
+check-tile-clock-edge-case:
+	$(call tile_edge_check,SS 10 TT 10 FF 10,case)
 
 # ----------------------------------------------------------------------------
 # Drop at each tile instance: the top's share plus the tile's own

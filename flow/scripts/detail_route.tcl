@@ -30,7 +30,7 @@ if {$markers > 0 && !$::env(ROUTE_KEEP_MARKERS)} {
 }
 write_stage 6_2_route
 if {$markers > 0} {
-    puts "FAIL detailed routing ends with $markers markers, listed in $report_dir/6_2_route_drc.rpt"
+    puts "detailed routing hands $markers markers to the ECO stage, listed in $report_dir/6_2_route_drc.rpt"
 }
 
 # A bare check marks false violations at its tile edges. The fill stage

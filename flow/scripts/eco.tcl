@@ -272,6 +272,20 @@ proc boundary_cell {block pin cell prefix} {
         -buffer_name ${prefix}_$name -net_name ${prefix}_${name}_net
 }
 
+# Hardened inputs whose property lies beyond the limit (compare is > or <),
+# each as its name, that value and the values of the further properties
+proc inputs_beyond {block property compare limit {further {}}} {
+    set chosen {}
+    foreach entry [hardened_inputs $block] {
+        lassign $entry name pin
+        set value [get_property $pin $property]
+        if {[expr "\$value $compare \$limit"]} {
+            lappend chosen [list $name $value {*}[lmap other $further {get_property $pin $other}]]
+        }
+    }
+    return $chosen
+}
+
 global_route -start_incremental
 
 # Each hardened input whose extracted edge at the slow corner is over
@@ -281,14 +295,7 @@ global_route -start_incremental
 # judge that edge.
 set edge_count 0
 if {$::env(ECO_PIN_SLEW_LIMIT) ne ""} {
-    set slow {}
-    foreach entry [hardened_inputs $block] {
-        lassign $entry name pin
-        set slew [get_property $pin slew_max]
-        if {$slew > $::env(ECO_PIN_SLEW_LIMIT)} {
-            lappend slow [list $name $slew]
-        }
-    }
+    set slow [inputs_beyond $block slew_max > $::env(ECO_PIN_SLEW_LIMIT)]
     foreach entry [lsort -real -decreasing -index 1 $slow] {
         lassign $entry name slew
         boundary_cell $block $name $::env(ECO_EDGE_BUFFER) edge
@@ -318,14 +325,7 @@ if {[sta::worst_slack -min] < 0} {
 # unload2_data[214] read +15.1 ps here and -1.6 ps flat).
 set hold_count 0
 if {$::env(ECO_PIN_HOLD_MARGIN) ne ""} {
-    set short {}
-    foreach entry [hardened_inputs $block] {
-        lassign $entry name pin
-        set hold [get_property $pin slack_min]
-        if {$hold < $::env(ECO_PIN_HOLD_MARGIN)} {
-            lappend short [list $name $hold [get_property $pin slack_max]]
-        }
-    }
+    set short [inputs_beyond $block slack_min < $::env(ECO_PIN_HOLD_MARGIN) slack_max]
     foreach entry [lsort -real -index 1 $short] {
         lassign $entry name hold setup
         if {$setup <= $::env(ECO_PIN_SETUP_RESERVE)} {

@@ -4,11 +4,15 @@
 # ============================================================================
 source flow/scripts/platform.tcl
 
-read_db $out_dir/3_scan.odb
+read_stage 3_scan
 read_constraints $::env(SDC_FUNC)
 apply_dont_use
 set_parasitic_estimates
 check_constraints
+
+set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
 # Port buffers
