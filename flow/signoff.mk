@@ -46,7 +46,9 @@ handoff-sdc-figures: $(TOP)/6_final.odb
 	done
 
 # The folder is emptied first, so that it holds the views of this build alone.
-handoff: tile-views top-views $(TILE)/6_final.gds $(TOP)/6_final.gds
+# The table of shortest clock-to-output times goes with the views once it
+# matches the netlist's own timing.
+handoff: tile-views top-views $(TILE)/6_final.gds $(TOP)/6_final.gds check-output-hold
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/cds_tile $(HANDOFF)/galatea_cds
 	cp $(TILE)/6_final.gds $(HANDOFF)/cds_tile/cds_tile.gds
@@ -59,7 +61,47 @@ handoff: tile-views top-views $(TILE)/6_final.gds $(TOP)/6_final.gds
 	for corner in $(TOP_CORNERS); do \
 	    cp $(TOP)/6_final_$$corner.spef $(HANDOFF)/galatea_cds/galatea_cds_$$corner.spef; \
 	done
+	cp $(OUTPUT_HOLD_TABLE) $(HANDOFF)/galatea_cds/galatea_cds_output_hold.csv
 	ls -l $(HANDOFF)/*
+
+# ----------------------------------------------------------------------------
+# Shortest clock-to-output of the top's outputs
+# ----------------------------------------------------------------------------
+# The top's Liberty keeps only the longest clock-to-output arcs, so the
+# shortest of every output port is given as a table, written from the final
+# netlist and SPEF with the tile's views (make output-hold-table
+# OUTPUT_HOLD_RUN=name) and compared with the netlist's own timing.
+.PHONY: output-hold-table check-output-hold check-output-hold-bad
+
+OUTPUT_HOLD_TABLE   = doc/tables/output_hold.csv
+OUTPUT_HOLD_SUMMARY = doc/tables/output_hold.rst
+OUTPUT_HOLD_RUN    ?=
+OUTPUT_HOLD_DIR     = $(CHECKS_DIR)/output_hold
+OUTPUT_HOLD         = python3 flow/checks/output_hold.py --netlist $(TOP)/6_final.v \
+                      --spef $(TOP)/6_final_%C.spef --tile-lib $(TILE_VIEWS)/cds_tile_%C.lib
+
+output-hold-table: $(TOP)/6_final.v flow/checks/output_hold.py flow/checks/output_hold.tcl
+	test -n "$(OUTPUT_HOLD_RUN)" || { echo "name the run: OUTPUT_HOLD_RUN=..."; exit 1; }
+	$(OUTPUT_HOLD) --work-dir $(OUTPUT_HOLD_DIR)/table --table $(OUTPUT_HOLD_TABLE) \
+	    --write $(OUTPUT_HOLD_RUN) --summary $(OUTPUT_HOLD_SUMMARY)
+
+check-output-hold: $(TOP)/6_final.v $(TILE_VIEWS)/cds_tile_SS.lib flow/checks/output_hold.py flow/checks/output_hold.tcl
+	@mkdir -p $(OUTPUT_HOLD_DIR)
+	$(OUTPUT_HOLD) --work-dir $(OUTPUT_HOLD_DIR)/check --table $(OUTPUT_HOLD_TABLE) \
+	    2>&1 | tee $(OUTPUT_HOLD_DIR)/check.log
+
+# A table with bank3_data[94] 5 ps late at FF must fail.
+check-output-hold-bad: $(TOP)/6_final.v flow/checks/output_hold.py flow/checks/output_hold.tcl
+	@mkdir -p $(OUTPUT_HOLD_DIR)/bad
+	awk -F, -v OFS=, '$$1 == "bank3_data[94]" { $$5 = sprintf("%.1f", $$5 + 5) } 1' $(OUTPUT_HOLD_TABLE) \
+	    > $(OUTPUT_HOLD_DIR)/bad/output_hold.csv
+	! cmp -s $(OUTPUT_HOLD_TABLE) $(OUTPUT_HOLD_DIR)/bad/output_hold.csv
+	@if $(OUTPUT_HOLD) --work-dir $(OUTPUT_HOLD_DIR)/bad --table $(OUTPUT_HOLD_DIR)/bad/output_hold.csv \
+	        > $(OUTPUT_HOLD_DIR)/bad.log 2>&1; then \
+	    echo "output_hold passed a table with one value 5 ps off, which must fail"; exit 1; \
+	fi
+	grep '^FAIL' $(OUTPUT_HOLD_DIR)/bad.log
+	grep -q '^FAIL output_hold: bank3_data\[94\] FF' $(OUTPUT_HOLD_DIR)/bad.log
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC check
@@ -105,5 +147,5 @@ check-handoff-sdc-bad: $(TOP_VIEWS)/galatea_cds.func.SS.sdc flow/checks/handoff_
 signoff-tile: tile-views $(TILE)/6_final.gds
 	bash flow/signoff.sh tile
 
-signoff: signoff-tile handoff
+signoff: signoff-tile tile-views top-views $(TILE)/6_final.gds $(TOP)/6_final.gds
 	bash flow/signoff.sh top

@@ -51,6 +51,7 @@ fi
 # The command on the top
 # ----------------------------------------------------------------------------
 step signoff_top signoff run signoff/galatea_cds.toml --out build/signoff/galatea_cds -j "$jobs"
+step handoff make handoff
 
 # ----------------------------------------------------------------------------
 # Project scripts

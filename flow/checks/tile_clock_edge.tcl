@@ -2,33 +2,9 @@
 # tile_clock_edge.tcl
 # Clock edge at each tile's clk pin against the views
 # ============================================================================
-# One corner a session, in sta: the top's routed netlist and SPEF with the
-# tile's timing view of that corner, as the sign-off times the top.
-set corner    $::env(CHECK_CORNER)
+source flow/checks/top_session.tcl
 set assumed   [dict get $::env(TILE_CLOCK_SLEW) $corner]
 set tolerance $::env(TILE_CLOCK_SLEW_TOLERANCE)
-
-proc need {file} {
-    if {![file isfile $file]} {
-        puts "FAIL tile_clock_edge $::corner: input $file is missing"
-        exit 1
-    }
-    return $file
-}
-
-# ----------------------------------------------------------------------------
-# Netlist, views and parasitics
-# ----------------------------------------------------------------------------
-suppress_msg 1212
-foreach lib $::env(LIBS_$corner) {
-    read_liberty [need $lib]
-}
-read_liberty [need [string map [list %C $corner] $::env(TILE_LIB)]]
-read_verilog [need $::env(TOP_NETLIST)]
-link_design galatea_cds
-read_spef [need [string map [list %C $corner] $::env(TOP_SPEF)]]
-set clock_tree_built 1
-read_sdc constraints/galatea_cds.func.sdc
 
 # ----------------------------------------------------------------------------
 # Edges

@@ -367,7 +367,7 @@ TILE_EDGE_ENV  = TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final_%C.spef \
 define tile_edge_check
 	@mkdir -p $(TILE_EDGE_LOGS)
 	@for corner in $(TOP_CORNERS); do \
-	    env $(TILE_EDGE_ENV) CHECK_CORNER=$$corner TILE_CLOCK_SLEW="$(1)" \
+	    env $(TILE_EDGE_ENV) CHECK_NAME=tile_clock_edge CHECK_CORNER=$$corner TILE_CLOCK_SLEW="$(1)" \
 	        sta -no_init -no_splash -exit flow/checks/tile_clock_edge.tcl \
 	        > $(TILE_EDGE_LOGS)/$(2)_$$corner.log 2>&1 & \
 	done; \
