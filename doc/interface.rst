@@ -66,6 +66,10 @@ Port                   Dir  Width  Clock  Budget  Reset  Meaning
 
 The budgets are in ps. ``rst_n`` is bounded as an asynchronous input into its
 synchronizer. ``hresetn`` is timed as a synchronous input with the AHB budget.
+Every output port is driven from a cell near its pin and presents an edge of
+at most 150 ps at SS into the SDC's load (3 fF, 5 fF on the AHB ports). The
+shortest clock-to-output time of every output, for hold at the neighbours, is
+given in the integration notes (section 8).
 
 2.2 Tile
 --------
@@ -353,10 +357,12 @@ tree, from its ``clk`` pin, has a mean insertion of 188.8 ps at SS and 115.3
 ps at FF in the top (run full-07, the ECO stage's figures).
 
 The tile's timing views are written for the edge that the top presents at the
-tile's ``clk`` pin: 46.7 ps at SS, 39.9 ps at TT and 37.1 ps at FF, the
-slowest of the eight pins in run full-01. Each ps of a slower edge delays the
-tile's clock-to-output arcs by about 0.3 ps, and the flat timing of ``make
-signoff`` times the tiles with the edges that the top as built presents.
+tile's ``clk`` pin: 43.4 ps at SS, 36.6 ps at TT and 33.8 ps at FF, the middle
+of the eight pins' edges in run full-07. ``make check-tile-clock-edge`` fails
+when any pin of the top as built differs from these by more than 8 ps. Each ps
+of difference moves the tile's clock-to-output arcs by about 0.3 ps, and the
+flat timing of ``make signoff`` times the tiles with the edges that the top as
+built presents.
 
 With the neighbours clocked so, a bank write launched by this block has the
 470 ps budget before the bank's capture edge, and an unload word launched by

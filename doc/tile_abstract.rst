@@ -103,10 +103,13 @@ the corner's SPEF. The following conditions hold in every model.
   tree and the SDC's driving cell must stay out of every arc. The view step
   stops when restoring that cell does not delay the clock.
 * ``clk`` gets the edge that the top's tree presents at the pin, as an input
-  transition of 46.7 ps at SS, 39.9 ps at TT and 37.1 ps at FF
-  (``TILE_CLOCK_SLEW`` in ``flow/config.mk``, the slowest of the eight pins on
-  the routed top of run full-01). An ideal edge made the tile's first clock
-  buffer 13 ps fast at SS against flat timing.
+  transition of 43.4 ps at SS, 36.6 ps at TT and 33.8 ps at FF
+  (``TILE_CLOCK_SLEW`` in ``flow/config.mk``, the middle of the eight pins'
+  edges on the routed top of run full-07, which spread 12.0 ps at SS). An
+  ideal edge made the tile's first clock buffer 13 ps fast at SS against
+  flat timing. ``make check-tile-clock-edge``, part of ``make signoff``, fails
+  when a pin of the built top is more than 8 ps (``TILE_CLOCK_SLEW_TOLERANCE``)
+  from these figures.
 * The SPEF is read again just before the model is written. The SDC's clock
   arrival query leaves each output net reduced with the SDC's load, which
   ``write_timing_model`` keeps after it takes the loads off, so without the

@@ -72,7 +72,7 @@ FLAT_TILE_SPEF   ?= $(TILE)/6_final_CORNER.spef
 FLAT_BAD_DIR      = $(CHECKS_DIR)/flat_timing_bad
 
 # Edge at each output port with the SDC's load, at most 150 ps at SS
-# (specification)
+# (interface specification, section 2.1)
 FLAT_PORT_EDGE_LIMIT = 150
 
 # Settings of one session: corner, mode, constraints, report folder
