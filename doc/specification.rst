@@ -1286,6 +1286,13 @@ Test                           Check
                                write all 32 words
 ``tests/test_four_state.py``   the four-state run passes on the RTL and fails on
                                a copy whose tile ``idle`` flag has lost its reset
+``tests/bench_cover.sh``       the drain burst passes, and three runs that miss
+                               a result cover point each fail on it
+``tests/tile_bench_cases.sh``  the tile bench's burst passes and fails with every
+                               offset at -4096, and its reset run fails on a copy
+                               of the RTL whose address register has no reset
+``make mutant-ports``          the mutants that survive the mutant check against
+                               the design, port by port (section 11.6)
 ``make check-floorplan``       the placed tile against its utilization, aspect
                                ratio, keep-outs, pin sides and layers, routing
                                layers, taps and scan chains
@@ -1311,7 +1318,12 @@ Step                                    Command
 ``top_bench``, ``tile_bench``           ``signoff`` lock, design and bench at each
                                         level (the tile through the top's
                                         testbench)
-``top_coverage_mutants``                ``signoff`` coverage and mutants at the top
+``top_coverage_mutants``,              ``signoff`` coverage and mutants at each
+``tile_coverage_mutants``               level
+``mutant_ports`` and its failing case   ``make mutant-ports`` and
+                                        ``make mutant-ports-bad``
+``bench_cover``, ``tile_bench_cases``   ``tests/bench_cover.sh``,
+                                        ``tests/tile_bench_cases.sh``
 ``model``                               ``pytest`` on ``tests/``
 ``four_state``                          ``tests/four_state.sh``
 ``lanes12``                             ``tests/lanes12.sh``
@@ -1356,9 +1368,43 @@ run in ``make signoff``, outside continuous integration. The project's own
 scripts cover scan shift through every chain (``tests/scan_shift.sh``), flat
 timing across the hierarchy (``flow/checks/flat_timing.tcl``), clock insertion
 and skew across the levels (``flow/checks/clock_tree.tcl``), the Vt mix
-(``flow/checks/vt_mix.py``), utilization (``flow/checks/utilization.tcl``) and
-the static drop of each tile instance (``flow/checks/ir_instances.py``). Each
-is shown to fail once on a broken input under ``tests/cases``.
+(``flow/checks/vt_mix.py``), utilization (``flow/checks/utilization.tcl``),
+the static drop of each tile instance (``flow/checks/ir_instances.py``), the
+clock edge at each tile pin against the tile's views
+(``flow/checks/tile_clock_edge.tcl``), the edge at every output port (in
+flat timing), the hand-off's table of shortest clock-to-output times
+(``flow/checks/output_hold.py``) and the stand-alone SDCs
+(``flow/checks/handoff_sdc.py``). Each is shown to fail once on a broken
+input under ``tests/cases`` or by its make target's failing case.
+
+11.6 Surviving mutants
+----------------------
+
+Three mutants of the sign-off's draw survive both benches at one level and
+change no port in any run of the benches. They are described under
+``tests/cases/mutants`` with two control mutants that the mutant check
+catches, and ``make mutant-ports`` builds each bench once with all of them
+behind a run-time select, runs the sign-off's runs and compares every port of
+the bench's top at every clock edge with the design's. It fails when a
+survivor's ports differ, when a control's do not, or when the design's runs
+fail. The mutant check simulates a netlist that Yosys writes without
+assertions, so the comparison's copy of the RTL carries the clock-gating
+assertion of section 3.5 (``tests/cases/mutant_checks``), which the
+second-entry survivor fails and the design never does. The survivors are given
+in the following table.
+
+======================================  ===============================================
+Mutant                                  Why no port shows it
+======================================  ===============================================
+``next_bank`` of ``u_tile7``'s address  a frame start loads the register before any
+counter without its reset (top)         word enters the head
+test input of the second entry's first  the open gate reloads the word that the entry
+clock gate held at 1 (tile)             already holds, because stage S is held with it;
+                                        the clock-gating assertion fails on it
+``frame_start`` inverted in the         the rotation changes only between frames at
+rotation logic (tile, by the top bench  the top's ports; the tile bench catches it
+alone)
+======================================  ===============================================
 
 12 RTL freeze
 =============
