@@ -17,7 +17,8 @@ I2 came up while the design was built, and a review of the two-entry output
 stage added findings O1 to O7. The first full pass (run full-01) left the
 misses C1 to C7, the closure runs full-03 and full-04 the misses C8 to
 C10, and the slew count that flat timing gained in run top-05 the misses C11
-and C12. Each finding is given in the following
+and C12. A reading of release 1.1's hand-off as an integrating chip team
+reads one added the items H1 to H9. Each finding is given in the following
 table with its failing case, its severity, the fix now in the specification or
 the reason for none, its status and the testbench run (``+test=NAME``) or flow
 run that covers it.
@@ -475,6 +476,122 @@ run that covers it.
        to 2,043 ps estimated); the bank ports read up to 134 ps there.
      - fixed
      - run full-07 (the five scan outputs at 15.0 to 18.4 ps at SS)
+   * - H1
+     - In release 1.1 the drain burst and the random runs drew each tile's
+       offset as -4096 in one frame in six, which clamps every result of
+       that tile to 0, and as 4095 or a full-range value in three more.
+       With fully random codes about half the lanes were negative before
+       the offset, so the data checks saw few results off the clamp.
+     - medium
+     - The drain burst, the random runs and the tile bench's burst and
+       random runs draw a black-level pedestal and sensor-like code pairs,
+       with a share of fully random words (section 11.2 of the
+       specification). Cover points for an unclamped result in every lane
+       of every tile and for both clamps fail a run that never hits them.
+       The directed runs keep the extreme offsets.
+     - fixed
+     - ``+test=workload``, ``+test=random`` (192 of 192 tile lanes
+       unclamped, about 84% of the workload's results);
+       ``tests/bench_cover.sh`` and ``tests/tile_bench_cases.sh``, whose
+       blind cases fail
+   * - H2
+     - ``out_addr`` was not checked after a reset, and the top bench
+       checked the ports' reset values only in some runs.
+     - medium
+     - After every reset, mid-stall resets included, the top bench checks
+       ``unloadT_ready``, ``bankB_valid``, ``bankB_data``, ``bankB_addr``,
+       STATUS and the AHB outputs at the edges that section 6.3 of the
+       interface specification gives, and the tile bench checks
+       ``unload_ready``, ``out_valid``, ``miss``, ``idle``, ``scan_out`` and
+       ``out_addr``. ``reset_main`` gains a reset with every bank port
+       stalled.
+     - fixed
+     - every run of both benches; ``tests/tile_bench_cases.sh`` (the
+       address register left out of reset fails ``+test=reset``)
+   * - H3
+     - Three mutants survive that no port shows (the address counter's
+       ``next_bank`` without its reset in ``u_tile7``; the second output
+       entry's clock gate with its test input held at 1; ``frame_start``
+       inverted in the rotation logic, by the top bench alone), and the
+       claim rested on a comparison with bench copies outside the
+       repository. The mutant check simulates a netlist that Yosys writes
+       without assertions, so no RTL assertion can catch the clock gate
+       mutant there.
+     - low
+     - No change to the design. Every gated register asserts that its
+       gated clock pulses only on a load or in reset outside test mode
+       (section 3.5), which fails on the clock gate mutant in RTL
+       simulation. ``make mutant-ports`` traces every port of the benches'
+       top at every clock edge on the sign-off's runs and fails if a
+       survivor differs from the design or a control mutant does not.
+     - open
+     - ``make mutant-ports`` (each survivor equal in 12 of 12 top bench
+       runs and 9 of 9 tile bench runs, both controls differ) and
+       ``make mutant-ports-bad``, in CI
+   * - H4
+     - The tile's views assumed the slowest clock edge of run full-01's
+       tile pins (46.7 ps at SS), and nothing compared it with later trees.
+       On run full-07's top the eight pins spread from 37.4 to 49.4 ps at
+       SS and from 29.0 to 38.6 ps at FF.
+     - low
+     - The views take the middle of run full-07's pins at each corner
+       (43.4, 36.6 and 33.8 ps). ``make check-tile-clock-edge`` fails when
+       a pin of the built top differs by more than 8 ps, which moves the
+       views' arcs by at most 2.4 ps.
+     - fixed
+     - ``make check-tile-clock-edge`` in ``make signoff`` (run top-06:
+       every pin within 3.6 ps of the views at each corner), and its case at a 10 ps edge, which fails
+   * - H5
+     - The top's Liberty keeps only the longest clock-to-output arcs, so
+       the hand-off gave no hold data for the bank and unload-ready
+       outputs.
+     - medium
+     - ``make output-hold-table`` writes the shortest clock-to-output of
+       every output port at SS, TT and FF from the routed netlist and SPEF
+       with the tile's views (``doc/tables/output_hold.csv``). ``make
+       handoff`` compares it with the build within 0.5 ps and ships it.
+     - fixed
+     - ``make check-output-hold`` (run top-06), and a table 5 ps off at
+       ``bank3_data[94]``, which fails
+   * - H6
+     - ``make signoff`` did not run ``make check-handoff-sdc``, so a release
+       could ship stand-alone SDCs whose clock figures differ from its
+       build.
+     - low
+     - ``make signoff`` runs it after the top's sign-off.
+     - fixed
+     - ``make signoff`` (run top-06)
+   * - H7
+     - ``bank3_data`` reached its pins with edges up to 243 ps at SS (run
+       full-07): the port buffers of 388 outputs sat over 20 um from their
+       pins, up to 115 um, beside head registers spread along the spine.
+     - medium
+     - The top's placement puts a BUFx4f beside every output port whose
+       driver lies over 20 um away (441 ports), as it does the
+       views' driving cell at tile inputs. Flat timing fails on any output
+       port over 150 ps at the SDC's load (interface specification,
+       section 2.1).
+     - fixed
+     - ``make flat-timing`` (run top-06: worst output port 42.6 ps at SS, ``bank1_data[7]`` 40.7 ps) and
+       ``tests/cases/flat_timing_heavy_port_load.sdc``, which fails
+   * - H8
+     - The top's placement and global-placement scripts repeated the
+       tile's, the ECO held two equal selection loops, and the routing
+       stage printed FAIL for the markers that it hands to the ECO stage.
+     - low
+     - One script per stage for both levels, with the top's values under
+       the common names (``TOP_PLACE_ENV``); one selection procedure in the
+       ECO; the routing stage reports the markers handed on.
+     - fixed
+     - the tile's placed databases byte-equal to run full-07's; run top-06
+   * - H9
+     - Release 1.1's ``make signoff`` needed the tile's routed database
+       restored from another build after a forced make in its folder.
+     - low
+     - The release run is made once from a clean clone in a build folder
+       that nothing else touches, with trials in another clone and folder.
+     - open
+     - release 1.2's run (to come)
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the

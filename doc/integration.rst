@@ -275,6 +275,8 @@ GDS       ``cds_tile.gds``                        ``galatea_cds.gds``, with the 
 LEF       ``cds_tile.lef``                        ``galatea_cds.lef``                         --
 Liberty   ``cds_tile_SS.lib``, ``_TT``, ``_FF``   ``galatea_cds_SS.lib``, ``_TT``, ``_FF``,   SS, TT, FF
                                                   setup timing only
+hold      --                                      ``galatea_cds_output_hold.csv``, shortest   SS, TT, FF
+                                                  clock-to-output of every output port
 netlist   ``cds_tile.v``                          ``galatea_cds.v``, the tiles as instances   --
                                                   of ``cds_tile``
 SPEF      ``cds_tile_SS.spef``, ``_TT``, ``_FF``  ``galatea_cds_SS.spef``, ``_TT``, ``_FF``   SS, TT, FF
@@ -293,9 +295,19 @@ The top's LEF and Liberty are written from its final database by the same view
 step as the tile's (tile abstract notes), the LEF in a session of its own and
 each Liberty file in a session that holds its corner and the tile's view of
 that corner. The top's Liberty serves setup timing only, because the model
-keeps only the longest clock-to-output paths. Hold at the block's ports must be
-timed on the netlist with the SPEF of the corner and the tile's views. Both
-clock pins of the top's model have no driving cell and an ideal edge.
+keeps only the longest clock-to-output paths. Both clock pins of the top's
+model have no driving cell and an ideal edge.
+
+For hold at the neighbours, ``galatea_cds_output_hold.csv`` gives the shortest
+clock-to-output time of every output port at each corner, from the clock's
+edge at its own port (``clk`` or ``hclk``) through the tree to the port, in
+functional mode. ``flow/checks/output_hold.py`` writes it from the routed
+netlist and SPEF with the tile's views (``make output-hold-table``), and ``make
+handoff`` ships it only when the build's own timing gives every value within
+0.5 ps. The committed table is ``doc/tables/output_hold.csv``. The shortest
+time of each output bus is given in the following table.
+
+.. include:: tables/output_hold.rst
 
 The tile's SDCs take the mean register arrival from ``at_mean_arrival``, which
 they read from the sign-off's ``sdc.tcl``, so they run only where that file is

@@ -350,16 +350,17 @@ The latch array and the frame-buffer banks must clock their port registers at
 this block's mean register insertion, at each corner, within 30 ps. That
 arrival is what the SDC's ``at_mean_arrival`` returns, and the port budgets
 count from it. The first target is 450 ps after the edge at the ``clk`` pin.
-On the routed and extracted top (run full-07, ``make handoff-sdc-figures``)
-the mean insertion at the top's registers is 460.0 ps at SS, 355.8 ps at TT
-and 295.6 ps at FF; ``hclk``'s is 184.8, 136.8 and 109.8 ps. The tile's own
-tree, from its ``clk`` pin, has a mean insertion of 188.8 ps at SS and 115.3
-ps at FF in the top (run full-07, the ECO stage's figures).
+On the routed and extracted top (run top-06, ``make handoff-sdc-figures``)
+the mean insertion at the top's registers is 468.4 ps at SS, 362.0 ps at TT
+and 300.8 ps at FF; ``hclk``'s is 183.6, 134.6 and 106.8 ps. The tile's own
+tree, from its ``clk`` pin, has a mean insertion of 188.1 ps at SS and 114.7
+ps at FF in the top (run top-06, the ECO stage's figures).
 
 The tile's timing views are written for the edge that the top presents at the
 tile's ``clk`` pin: 43.4 ps at SS, 36.6 ps at TT and 33.8 ps at FF, the middle
 of the eight pins' edges in run full-07. ``make check-tile-clock-edge`` fails
-when any pin of the top as built differs from these by more than 8 ps. Each ps
+when any pin of the top as built differs from these by more than 8 ps (run
+top-06: 40.1 to 47.0 ps at SS, 30.4 to 37.4 ps at FF). Each ps
 of difference moves the tile's clock-to-output arcs by about 0.3 ps, and the
 flat timing of ``make signoff`` times the tiles with the edges that the top as
 built presents.

@@ -1318,7 +1318,7 @@ Step                                    Command
 ``top_bench``, ``tile_bench``           ``signoff`` lock, design and bench at each
                                         level (the tile through the top's
                                         testbench)
-``top_coverage_mutants``,              ``signoff`` coverage and mutants at each
+``top_coverage_mutants`` and            ``signoff`` coverage and mutants at each
 ``tile_coverage_mutants``               level
 ``mutant_ports`` and its failing case   ``make mutant-ports`` and
                                         ``make mutant-ports-bad``

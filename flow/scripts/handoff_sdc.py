@@ -10,18 +10,18 @@ import sys
 # ----------------------------------------------------------------------------
 # Neighbour clocks (ps)
 # ----------------------------------------------------------------------------
-# Insertion is the mean register insertion of run full-07 (interface
+# Insertion is the mean register insertion of run top-06 (interface
 # specification, section 7). Spread is half the gap between the late and
 # early arrival, under the SDC's derates, at the register nearest that mean
-# (run full-07, one corner a session). make handoff-sdc-figures prints both
+# (run top-06, one corner a session). make handoff-sdc-figures prints both
 # for the top as built.
 INSERTION = {
-    "clk":  {"SS": 460.0, "TT": 355.8, "FF": 295.6},
-    "hclk": {"SS": 184.8, "TT": 136.8, "FF": 109.8},
+    "clk":  {"SS": 468.4, "TT": 362.0, "FF": 300.8},
+    "hclk": {"SS": 183.6, "TT": 134.6, "FF": 106.8},
 }
 SPREAD = {
-    "clk":  {"SS": 34.5, "TT": 26.7, "FF": 21.8},
-    "hclk": {"SS": 12.0, "TT":  9.4, "FF":  7.6},
+    "clk":  {"SS": 35.1, "TT": 26.2, "FF": 21.7},
+    "hclk": {"SS": 12.6, "TT":  9.2, "FF":  7.2},
 }
 TOLERANCE     = 30
 CORNERS       = ("SS", "TT", "FF")

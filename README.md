@@ -181,7 +181,8 @@ following table lists them.
 |---|---|---|---|
 | GDS | `cds_tile.gds` | `galatea_cds.gds`, with the tiles and kit cells | chip assembly, DRC and LVS |
 | LEF | `cds_tile.lef` | `galatea_cds.lef`, M9 supply straps as pins | placement and routing of the block |
-| Liberty | `cds_tile_SS.lib`, `_TT`, `_FF` | `galatea_cds_SS.lib`, `_TT`, `_FF` | chip-level setup timing; the top's model keeps only the longest clock-to-output paths, so hold at its outputs is timed on the netlist |
+| Liberty | `cds_tile_SS.lib`, `_TT`, `_FF` | `galatea_cds_SS.lib`, `_TT`, `_FF` | chip-level setup timing; the top's model keeps only the longest clock-to-output paths |
+| output hold | -- | `galatea_cds_output_hold.csv` | shortest clock-to-output of every output port at SS, TT and FF, for hold at the neighbours |
 | netlist | `cds_tile.v` | `galatea_cds.v`, tiles as `cds_tile` instances | gate-level simulation, LVS, timing with SPEF |
 | SPEF | `cds_tile_SS.spef`, `_TT`, `_FF` | `galatea_cds_SS.spef`, `_TT`, `_FF` | parasitics for timing the netlists |
 | SDC | `cds_tile.func.sdc`, `.shift.sdc` (read the sign-off's `sdc.tcl`) | `galatea_cds.func.SS.sdc` to `.shift.FF.sdc`, stand-alone, one per mode and corner | block timing; the neighbours' clock insertion and spread are numbers |
@@ -201,11 +202,12 @@ PASS counts as signed off. The ASAP7 platform is read from
 
 The test command is `make test` (run by `.ci/run`). It runs signoff's lock,
 design, bench, coverage and mutant checks at both levels (the tile's mutants
-with its own bench, `tests/cds_tile_tb.sv`), the model tests, the four-state
-reset run, the 12-lane drain burst and hold runs, the tile flow through
-placement with top synthesis, `signoff run --early` on both levels, and the
-floorplan checks with their failing cases. It ends on a line
-`N passed, N failed`.
+with its own bench, `tests/cds_tile_tb.sv`), the port comparison of the
+surviving mutants (`make mutant-ports`) with its failing case, the benches'
+cover-point and reset cases, the model tests, the four-state reset run, the
+12-lane drain burst and hold runs, the tile flow through placement with top
+synthesis, `signoff run --early` on both levels, and the floorplan checks
+with their failing cases. It ends on a line `N passed, N failed`.
 
 | target | what it builds |
 |---|---|
@@ -217,6 +219,9 @@ floorplan checks with their failing cases. It ends on a line
 | `make check-floorplan`, `make check-top-floorplan` | floorplan and scan targets |
 | `make check-clock-tree`, `make flat-timing`, `make check-ir-instances` | the cross-level scripts on the final data |
 | `make ir-table`, `make check-handoff-sdc` | the static drop table; the stand-alone SDCs against the sign-off |
+| `make check-tile-clock-edge` | the clock edge at each tile pin against the tile's views |
+| `make output-hold-table`, `make check-output-hold` | the table of shortest clock-to-output times; the table against the netlist |
+| `make mutant-ports` | the surviving mutants' port traces against the design's |
 | `make pictures-placed`, `make pictures-routed` | the layout pictures in `doc/images` |
 
 Both levels are built by the same stage scripts (`flow/scripts`), with each
