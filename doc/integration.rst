@@ -304,8 +304,11 @@ edge at its own port (``clk`` or ``hclk``) through the tree to the port, in
 functional mode. ``flow/checks/output_hold.py`` writes it from the routed
 netlist and SPEF with the tile's views (``make output-hold-table``), and ``make
 handoff`` ships it only when the build's own timing gives every value within
-0.5 ps. The committed table is ``doc/tables/output_hold.csv``. The shortest
-time of each output bus is given in the following table.
+0.5 ps. The committed table is ``doc/tables/output_hold.csv``, from run
+top-06. Register bits that read 0 (five bits of ``ahb_hrdata``) and
+``ahb_hreadyout`` and ``ahb_hresp`` come from tie cells and are listed as
+constant. The shortest time of each output bus is given in the following
+table.
 
 .. include:: tables/output_hold.rst
 
@@ -317,7 +320,7 @@ mode and corner, written by ``flow/scripts/handoff_sdc.py`` from
 insertion and spread of ``clk`` and ``hclk`` at its corner as numbers and
 counts every port budget from them, setup from the late arrival and hold from
 the early one. The numbers are the table in that script, which holds the
-figures of run full-07 (section 3.1). ``make handoff-sdc-figures`` prints them
+figures of run top-06 (interface specification, section 7). ``make handoff-sdc-figures`` prints them
 for the top as built, and ``make check-handoff-sdc`` requires the stand-alone
 SDCs to give the top's sign-off slacks at registers and output ports at every
 mode and corner.
@@ -326,12 +329,15 @@ mode and corner.
 ==========================
 
 Run full-07 (``make signoff`` from a clean checkout) gave SIGNOFF PASS at
-both levels in its release runs, and ``signoff/pending`` is empty. Flat timing
-of the two levels' netlists passes setup, hold and slew in both modes: +15.0
-ps of setup at SS and +5.3 ps of hold at FF, and no cell input over its slew
-limit. The top reaches each tile input with the views' driving cell beside it
-where the wire ahead is long, and with a delay cell where hold is short
-(design review, items C8, C9 and C11).
+both levels in its release runs, and ``signoff/pending`` is empty. In run
+top-06, the trial of release 1.2's corrections, flat timing of the two levels'
+netlists passes setup, hold, slew and port edges in both modes: +9.9 ps of
+setup at SS and +3.8 ps of hold at FF, no cell input over its slew limit, and
+no output port over 150 ps. The top reaches each tile input with the views'
+driving cell beside it where the wire ahead is long, and with a delay cell
+where hold is short (design review, items C8, C9 and C11), and drives each
+output port from a buffer beside its pin where the driver lies over 20 um
+away (item H7). The release run of release 1.2 is not yet recorded.
 
 The items of the following table are left open or unchecked by the flow.
 
@@ -345,16 +351,12 @@ current density                          not judged. The sign-off writes the cur
                                          segment but sets no limit.
 corner spread of the parasitics          not covered, because the three SPEF files of a level come
                                          from one extraction
-clock figures of the stand-alone SDCs    those of run full-07 (section 8). ``make signoff`` does not
-                                         run ``make check-handoff-sdc``, which compares them with the
+clock figures of the stand-alone SDCs    those of run top-06 (section 8). ``make signoff`` runs
+                                         ``make check-handoff-sdc``, which compares them with the
                                          built top.
 hold of the top's timing model           none, because the model keeps only the longest
-                                         clock-to-output paths (section 8)
-edge at the bank ports                   ``bank3_data`` reaches its pins with edges up to 243 ps at
-                                         SS (run full-07), under the kit's 320 ps, which the sign-off
-                                         does not judge at ports. The top's scan outputs, at 0.45 to
-                                         1.11 ns in run full-04, have a buffer beside each pin and
-                                         read 15.0 to 18.4 ps.
+                                         clock-to-output paths; the table of shortest
+                                         clock-to-output times stands in (section 8)
 tile inputs behind a cell of the ECO     the wire ahead of a buffer that the ECO adds on a routed net
                                          is judged only at sign-off; in run full-07 the worst such
                                          input read 239.5 ps at FF against 320 ps.

@@ -17,6 +17,34 @@ hatched, four to the south and four to the north of the spine, the bank ports
 at its east end, the banks' registers coloured, clock cells black, other
 logic grey. The routed tile is in `doc/images/cds_tile_routed.png`.
 
+## Release 1.2 (in preparation)
+
+Release 1.2 carries the corrections that a reading of release 1.1's
+hand-off returned (design review, items H1 to H9). Its release run, `make
+-j2 signoff` from a clean clone of 5f8acb1 in an empty build folder, is not
+yet recorded, so the figures below stay those of run full-07 except where a
+row names run top-06, the trial of the corrections
+(`runs/top-06-handoff.rst`).
+
+- Benches: the drain burst and the random runs draw sensor data, so that
+  most results are unclamped, with cover points for every lane of every
+  tile and for both clamp ends; every output that the interface
+  specification defines after a reset is checked after every reset, mid-stall
+  resets and `out_addr` included; `make mutant-ports` compares the
+  surviving mutants' port traces with the design's in CI.
+- Hand-off: the tile's views take the middle of the clock edges at the tile
+  pins, checked within 8 ps by `make check-tile-clock-edge`; a table of the
+  shortest clock-to-output time of every output port at SS, TT and FF goes
+  with the views and is compared with the netlist in `make handoff`; `make
+  signoff` runs the stand-alone SDC check.
+- Layout: a BUFx4f beside every output port whose driver lies over 20 um
+  away (441 ports in run top-06), and flat timing fails any output port
+  over 150 ps at the SDC's load (worst 42.6 ps in run top-06, 243 ps in run
+  full-07).
+- Flow: one placement and one global-placement script for both levels, one
+  selection procedure in the ECO, and the routing stage no longer prints
+  FAIL for markers that it hands to the ECO stage.
+
 ## Release 1.1
 
 Release 1.1 is the commit tagged `release-1.1`. Its figures come from run
@@ -81,6 +109,8 @@ release run of release 1.1.
 | clock slew (sign-off, TT) | 60 ps | 38.55 ps | full-07 |
 | port skew of `clk` (SS) | 47.05 ps | 31.8 ps | full-07 |
 | data slew (SS) | 0.32 ns | 0.2871 ns | full-07 |
+| output port edge (SS) | at most 150 ps at the SDC's load | 42.6 ps (`ahb_hrdata[29]`), bank ports 40.7 ps | top-06 |
+| clock edge at the tile pins | within 8 ps of the views | within 3.6 ps at SS, TT and FF | top-06 |
 | flat timing across the levels | 0 or better, no cell input over its slew limit | setup +15.0 ps at SS, hold +5.3 ps at FF (func), setup +629.7 ps at SS, hold +8.5 ps at FF (shift); no pin over its slew limit | full-07 |
 | SLVT share | at most 32% | 1.9% of 184,889 cells | full-07 |
 | power, drain burst (TT) | -- | 73.81 mW, 6.50 mW of it in each tile | full-07 |
@@ -90,84 +120,95 @@ release run of release 1.1.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in their release runs (run full-07),
-`signoff/pending` is empty, and the project's scripts of `make signoff` pass,
-flat timing included. The closure is complete within the weaknesses listed
-below. Figures come from run full-07 (commit 606bb49 and the release
-checkout, see Release 1.1); the status is that of the last commit.
+Release 1.1 gives **SIGNOFF PASS** at both levels in its release runs (run
+full-07), `signoff/pending` is empty, and the project's scripts of `make
+signoff` pass, flat timing included. The corrections of release 1.2 are
+landed and passed a trial build (run top-06: SIGNOFF PASS at both levels,
+`make signoff` 15 passed, 0 failed); the release run of 5f8acb1 and the
+tag `release-1.2` are open. Figures come from run full-07 unless they name
+run top-06; the status is that of the last commit.
 
 Closed:
 
 - specification, interface and design review (`doc/`), with the reviews'
-  findings R1 to R12, S1 to S5, O1 to O7 (the two-entry output stage) and the
-  misses C1 to C12 of the full runs, each with its fix and its test or run;
+  findings R1 to R12, S1 to S5, O1 to O7 (the two-entry output stage), the
+  misses C1 to C12 of the full runs and the hand-off items H1 to H8, each
+  with its fix and its test or run;
 - the two-entry output stage that the requirements name: the output stage
   stops on the hold of the current edge and the pipeline two edges later, so
   the second entry takes the word that stage S delivers while a hold keeps the
   head's slot, and the `hold` pin reaches only the output stage (run tile-04);
 - reference model, the self-checking top bench (12 runs) and a tile bench
   whose model of the output stage checks every send and fails when the second
-  entry is never written; signoff design, bench, coverage and mutants pass at
-  both levels; the four-state reset run and the 12-lane drain burst, bank
-  stall, catch-up and random runs pass;
-- one flow script per stage for both levels, with each level's differences in
-  its settings; the tile's port buffers before placement; SLVT only in setup
-  repair; an ECO stage on the routed database of each level that repairs
-  setup and slew on extracted wires and clears the router's markers at the
-  strap stacks;
+  entry is never written; the drain burst and random runs of both benches
+  draw sensor data, with cover points that fail a run that never hits an
+  unclamped result in every lane or either clamp; every output defined after
+  a reset is checked after every reset (H1, H2); signoff design, bench,
+  coverage and mutants pass at both levels; the four-state reset run and the
+  12-lane drain burst, bank stall, catch-up and random runs pass;
+- the three surviving mutants: `make mutant-ports` shows in CI that each
+  changes no port in any run of the benches, that the clock-gating
+  assertion fails on the clock-gate survivor, and that two caught control
+  mutants do change ports (H3, specification section 11.6);
+- one flow script per stage for both levels, placement and global placement
+  included, with each level's differences in its settings; the tile's port
+  buffers before placement; SLVT only in setup repair; an ECO stage on the
+  routed database of each level that repairs setup and slew on extracted
+  wires and clears the router's markers at the strap stacks;
 - the tile inputs at the top: the views' driving cell beside every input
   with a long wire ahead (placement) and a delay cell beside every input
   short of hold (ECO), so that flat timing and the views agree on the
-  boundary (design review, C8, C9 and C11); buffers beside the top's scan
-  outputs (C12);
+  boundary (design review, C8, C9 and C11); a buffer beside every output
+  port whose driver lies over 20 um away, and flat timing's count of port
+  edges over 150 ps (C12, H7);
+- the tile views' clock edge, the middle of the tile pins' edges, checked in
+  `make signoff` (H4);
 - both levels from a clean checkout to GDS and views with SIGNOFF PASS in
   their release runs (run full-07), and flat timing of both netlists passing
-  setup, hold and slew in both modes;
+  setup, hold, slew and port edges in both modes (run top-06);
 - the project's scripts of run full-07: scan shift through all 37 chains,
   four-state reset, flat timing, clock insertion and skew flat across the
   levels, the drop of each tile instance, Vt mix, utilization and both
   floorplan checks pass (the top's floorplan check after the restore of
-  section 1 of the run record);
+  section 1 of the run record); in run top-06 also the tile clock edge, the
+  hand-off and the stand-alone SDC checks;
 - hand-off: `make handoff` builds the tile's and the top's GDS, LEF, Liberty
-  at SS, TT and FF, netlists, SPEF and the top's stand-alone SDCs, whose
-  clock figures are run full-07's; `make check-handoff-sdc` gives the
-  sign-off's slacks within 0.141 ps; integration notes, power and bump notes
-  with the static drop table, and the tile abstract note (`doc/`).
+  at SS, TT and FF, netlists, SPEF, the top's stand-alone SDCs with run
+  top-06's clock figures, and the table of shortest clock-to-output times,
+  which it compares with the netlist (H5); `make check-handoff-sdc` gives the
+  sign-off's slacks within 0.117 ps and runs in `make signoff` (H6);
+  integration notes, power and bump notes with the static drop table, and
+  the tile abstract note (`doc/`).
 
 Open:
 
-- the tile's views assume run full-01's clock edge at the tile pins
-  (`TILE_CLOCK_SLEW`); flat timing covers the difference;
+- the release run of release 1.2 (H9): `make -j2 signoff` from a clean
+  clone of 5f8acb1 in an empty build folder, then `signoff run --release` on
+  both levels, their record in `runs/` and the tag;
 - the sign-off's DRC judges only the windows it draws (36 of 55 on the tile,
   173 of 864 on the top in run full-07);
 - flat timing reads the tile's inputs up to 35 ps worse in setup than the
   views where the edge is sharp (`u_tile0/cfg_rows[0]`, runs full-05 and
   full-06) and about 16.5 ps worse in hold; the ECO's 22 ps hold margin and
-  the flat check cover this, but the views themselves do not;
+  the flat check cover this, but the views themselves do not; in run top-06
+  flat hold into the tiles kept 3.8 ps at FF (`unload4_valid` into
+  `u_tile4/miss_reg`), against 10.8 ps in run full-07;
 - a cell that the ECO puts on a routed net leaves the wire ahead of it
-  unjudged until the final extraction (run top-05); in run full-07 the
-  worst such input read 239.5 ps at FF against 320 ps;
-- weaknesses: the placement and global-placement scripts of the two levels
-  stay separate, and the tile bench repeats the top bench's reference
-  computation (`duplicates` pairs both); the top's Liberty model serves setup
-  only; one `bankB_ready` drop holds every tile for 3 cycles; the SS, TT and
-  FF SPEFs are equal apart from their date, because the kit's rules hold one
-  model; `bank3_data` ports reach their pins with edges up to 243 ps at SS
-  (the sign-off judges no port; run full-07); three mutants survive within
-  the limits that no output shows, as far as the benches and a cycle-by-cycle
-  comparison of every port found: at the top, the address counter's reset
-  condition held at 1 in `u_tile7` (a frame start sets the counter before
-  any word enters the head); at the tile, a clock gate's test enable held at
-  1 on the second output entry (it reloads the same word while the pipeline
-  is held), and, by the top bench alone, `frame_start` inverted in the tile
-  control's rotate logic (the rotation changes only between frames at the
-  top's ports); the analysis is in run full-07's record, section 5, and the
-  cycle-by-cycle comparison was made with scratch bench copies that are not
-  in the repository; at a release, where the top bench alone counts for the
+  unjudged until the final extraction (run top-05); flat timing's slew count
+  judges it then;
+- weaknesses: the tile bench repeats the top bench's reference computation
+  (`duplicates` pairs them); the top's Liberty model serves setup only, the
+  table of shortest clock-to-output times standing in for hold; one
+  `bankB_ready` drop holds every tile for 3 cycles; the SS, TT and FF SPEFs
+  are equal apart from their date, because the kit's rules hold one model;
+  the three surviving mutants stay survivors in the sign-off's count (tile
+  and top 29/30); at a release, where the top bench alone counts for the
   tile, `reset` removed from a gated register's clock enable survives as
-  well (the tile bench kills it); `out_addr` after a reset is not checked,
-  and the bench's random offset clamps every result to 0 in about one frame
-  in six, which blinds the data checks of that frame.
+  well (the tile bench kills it); the rule for `out_addr` after a reset
+  that the tile bench checks is stated in the specification's verification
+  section, not in the interface specification; the clock-gating assertion
+  lives only in the mutant comparison's copy of the RTL, because in the RTL
+  it changed the synthesized netlist.
 
 The die is 472.554 x 175.500 um (82,933 um2) with tiles of 107.136 x 43.740 um
 (run full-07).
