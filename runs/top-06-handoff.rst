@@ -103,11 +103,15 @@ stand-alone SDCs of run top-06's clock figures.
 4. Failing cases
 ================
 
-Each new check was run once on its broken input on this build:
+Each new check was run once on its broken input on this build, by its
+make target's failing case, and each failed as required:
 ``tests/cases/flat_timing_heavy_port_load.sdc`` (200 fF on the bank data
-ports) fails flat timing on port edges, views assumed at a 10 ps edge fail
-``make check-tile-clock-edge`` at every corner, and a table with
-``bank3_data[94]`` 5 ps late at FF fails ``make check-output-hold``.
+ports) fails flat timing on port edges (1,152 ports over 150 ps, worst
+821.7 ps at ``bank3_data[2]``), views assumed at a 10 ps edge fail ``make
+check-tile-clock-edge`` at every corner, and a table with ``bank3_data[94]``
+5 ps late at FF fails ``make check-output-hold``. The older cases of
+``make flat-timing-bad`` (late unload data, a 20 ps slew limit, a missing
+tile SPEF) failed as before.
 
 5. What this run does not show
 ==============================
