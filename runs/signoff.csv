@@ -7,22 +7,22 @@ cds_tile,excepted_endpoints,0
 cds_tile,exceptions,4
 cds_tile,hold_slack_ns,0.005534
 cds_tile,period_ns,0.941
-cds_tile,power_mw,6.49865
+cds_tile,power_mw,6.27522
 cds_tile,setup_slack_ns,0.023088
 cds_tile,synth_cells,16236
 cds_tile,timed_endpoints,11786
 cds_tile,wire_length_um,95190.7
 galatea_cds,bench_codes_per_cycle,96
-galatea_cds,cell_area_um2,5371.67
+galatea_cds,cell_area_um2,5405.16
 galatea_cds,core_area_um2,82678
 galatea_cds,die_area_um2,82933.2
 galatea_cds,excepted_endpoints,650
 galatea_cds,exceptions,16
-galatea_cds,hold_slack_ns,0.005283
+galatea_cds,hold_slack_ns,0.004573
 galatea_cds,max_delays_ns,10.941
 galatea_cds,period_ns,0.941
-galatea_cds,power_mw,73.8088
-galatea_cds,setup_slack_ns,0.013672
+galatea_cds,power_mw,71.769
+galatea_cds,setup_slack_ns,0.010014
 galatea_cds,synth_cells,18440
 galatea_cds,timed_endpoints,34693
-galatea_cds,wire_length_um,826464
+galatea_cds,wire_length_um,826844
