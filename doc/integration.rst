@@ -328,16 +328,16 @@ mode and corner.
 9 Open and unchecked items
 ==========================
 
-Run full-07 (``make signoff`` from a clean checkout) gave SIGNOFF PASS at
-both levels in its release runs, and ``signoff/pending`` is empty. In run
-top-06, the trial of release 1.2's corrections, flat timing of the two levels'
+Run full-08, the release run of release 1.2 (``make signoff`` from a clean
+clone of commit 5f8acb1), gave SIGNOFF PASS at both levels in its release
+runs, and ``signoff/pending`` is empty. Flat timing of the two levels'
 netlists passes setup, hold, slew and port edges in both modes: +9.9 ps of
 setup at SS and +3.8 ps of hold at FF, no cell input over its slew limit, and
-no output port over 150 ps. The top reaches each tile input with the views'
-driving cell beside it where the wire ahead is long, and with a delay cell
-where hold is short (design review, items C8, C9 and C11), and drives each
-output port from a buffer beside its pin where the driver lies over 20 um
-away (item H7). The release run of release 1.2 is not yet recorded.
+no output port over 150 ps (worst 42.6 ps). The top reaches each tile input
+with the views' driving cell beside it where the wire ahead is long, and with
+a delay cell where hold is short (design review, items C8, C9 and C11), and
+drives each output port from a buffer beside its pin where the driver lies
+over 20 um away (item H7).
 
 The items of the following table are left open or unchecked by the flow.
 
@@ -345,7 +345,7 @@ The items of the following table are left open or unchecked by the flow.
 Item                                     Figure and reason
 =======================================  ===========================================================
 DRC coverage                             the sign-off's deck ran on 173 of the die's 864 windows in
-                                         run full-07, as the command draws them
+                                         run full-08, as the command draws them
 antenna                                  not checked, because the kit has no antenna rules
 current density                          not judged. The sign-off writes the current of every grid
                                          segment but sets no limit.
@@ -358,6 +358,7 @@ hold of the top's timing model           none, because the model keeps only the 
                                          clock-to-output paths; the table of shortest
                                          clock-to-output times stands in (section 8)
 tile inputs behind a cell of the ECO     the wire ahead of a buffer that the ECO adds on a routed net
-                                         is judged only at sign-off; in run full-07 the worst such
-                                         input read 239.5 ps at FF against 320 ps.
+                                         is judged only after the final extraction, by flat timing's
+                                         slew count, which found no cell input over its limit in run
+                                         full-08.
 =======================================  ===========================================================

@@ -46,7 +46,7 @@ M7         vertical    0.544   0.128     5.312      widest width, because M7 car
 The spacing is the gap between a VDD strap and the VSS strap beside it. The
 static estimate recorded in the tile's grid script (SS, half of all nets
 toggling) gave 0.5% of drop on VDD with these pitches, against 1.2% with M5
-straps every 5.4 um and M7 straps every 10.8 um. The sign-off of run full-07
+straps every 5.4 um and M7 straps every 10.8 um. The sign-off of run full-08
 gave 0.16% on the tile with both output entries, on the bench's workload,
 against the tile's share of 1.0%.
 
@@ -91,9 +91,9 @@ record ir-01). M7 stays at 10.8 um, because each M7 strap drops a stack with
 pads on M3 to M6 onto every rail of its net, and at 5.4 um those stacks left
 16 signal-to-supply markers in the spine (run full-02). The top's rails
 therefore meet a strap of each net every 10.8 um, where the tile's rails
-meet one every 2.688 um. The sign-off of run full-07 measured 0.79% on VSS
-and 0.84% on VDD on this grid (1.11% and 0.82% in run full-04), against the
-1.4% share; the signal-to-supply markers that the stacks still cause are
+meet one every 2.688 um. The sign-off of run full-08 measured 1.07% on VSS
+and 0.85% on VDD on this grid (0.79% and 0.84% in run full-07, 1.11% and
+0.82% in run full-04), against the 1.4% share; the signal-to-supply markers that the stacks still cause are
 cleared by the ECO stage (design review, item C10).
 
 1.3 Cuts
@@ -207,21 +207,24 @@ on VSS.
 -----------
 
 The table below is written by ``flow/checks/ir_table.py``
-(``make ir-table IR_TABLE_RUN=full-07``, with ``TOP_SIGNOFF``,
+(``make ir-table IR_TABLE_RUN=full-08``, with ``TOP_SIGNOFF``,
 ``TILE_SIGNOFF`` and ``IR_TABLE_DEF`` naming the run's sign-off folders and
-the top's DEF). It holds the results of run full-07, on its die of 472.554 x
+the top's DEF). It holds the results of run full-08, on its die of 472.554 x
 175.500 um and the grid of section 1.2. Top mV is the top's drop at the
 instance, Tile mV the tile's own worst drop, and the percentages are of the
 supply.
 
 .. include:: tables/ir_drop.rst
 
-In run full-07 every tile instance and the top's own cells stay within 3% at
-1.25 times the power: the worst tile instance is ``u_tile3`` on VSS (0.52% at
-the drain-burst power, 0.66% at 1.25 times it), and the top's own cells drop
-0.84% on VDD at an east-edge port buffer (1.05% at 1.25 times), within the
-top's share of 1.4%. The power is the bench's drain-burst workload
-(``+test=workload``) at TT, from the sign-off's power check of run full-07.
+In run full-08 every tile instance and the top's own cells stay within 3% at
+1.25 times the power: the worst tile instance is ``u_tile3`` on VSS (0.51% at
+the drain-burst power in the table, 0.64% at 1.25 times it; ``make
+check-ir-instances`` reads 0.53% there), and the top's own cells drop
+1.07% on VSS at a delay cell that the ECO put beside ``u_tile2``'s unload
+pins at the die's south edge (1.33% at 1.25 times), within the top's share
+of 1.4%. In run full-07 the top's worst was 0.84% on VDD at an east-edge
+port buffer. The power is the bench's drain-burst workload
+(``+test=workload``) at TT, from the sign-off's power check of run full-08.
 In run full-01, with 10.8 um mesh pitches, the top's cells had dropped 1.79%
 on VSS, which is why the mesh was halved (section 1.2).
 

@@ -40,6 +40,8 @@ top-05    dacfe7f (g)   final      +7.5 (t)      0         +6.1        0        
 full-07   606bb49       release    +23.1         0         +5.5        0         0       2,639
 full-07   606bb49       release    +13.7 (t)     0         +5.3        0         0       42,861 (t)
 top-06    b1dcfe3 (c)   sign-off   +10.0 (t)     0         +4.6        0         0       42,894 (t)
+full-08   5f8acb1       release    +23.1         0         +5.5        0         0       2,639
+full-08   5f8acb1       release    +10.0 (t)     0         +4.6        0         0       42,894 (t)
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
 (i) ideal clocks. (f) brought forward to later commits during the run, as
@@ -62,7 +64,10 @@ timing passes in both modes. (c) a copy of run full-07's build with the
 tile kept and its views written again, the top rebuilt from its scan stage;
 ``make signoff`` in that folder gave SIGNOFF PASS at both levels, and the
 new checks ran from 5f8acb1 on it (the trial of release 1.2's hand-off
-corrections). Runs ir-01, flat-01 and clock-01 are
+corrections). Run full-08 is ``make signoff`` from a clean clone and the
+release run of both levels (release 1.2); its own sign-off steps failed their
+record check on the power that the new benches lowered, and the release
+verdicts from d14b92b gave SIGNOFF PASS at both levels. Runs ir-01, flat-01 and clock-01 are
 diagnoses on run full-01's databases and have no row. (t) the top, with the eight tiles; the first full-01 row
 is the tile. (e) built from 847ec72, its ECO and later stages from d42599c;
 final-stage figures. (r) with the top's own

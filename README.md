@@ -12,38 +12,46 @@ AHB-Lite register block on a 250 MHz fabric clock.
 
 <img src="doc/images/galatea_cds_routed.png" alt="Routed top" width="640">
 
-The routed top of run full-07 (472.554 x 175.500 um): the eight tiles
-hatched, four to the south and four to the north of the spine, the bank ports
-at its east end, the banks' registers coloured, clock cells black, other
-logic grey. The routed tile is in `doc/images/cds_tile_routed.png`.
+The routed top of release 1.2 (472.554 x 175.500 um; drawn from run top-06's
+final database, byte-equal to run full-08's): the eight tiles hatched, four
+to the south and four to the north of the spine, the bank ports at its east
+end, the banks' registers coloured, clock cells black, other logic grey. The routed tile is in `doc/images/cds_tile_routed.png`.
 
-## Release 1.2 (in preparation)
+## Release 1.2
 
-Release 1.2 carries the corrections that a reading of release 1.1's
-hand-off returned (design review, items H1 to H9). Its release run, `make
--j2 signoff` from a clean clone of 5f8acb1 in an empty build folder, is not
-yet recorded, so the figures below stay those of run full-07 except where a
-row names run top-06, the trial of the corrections
-(`runs/top-06-handoff.rst`).
+Release 1.2 is the commit tagged `release-1.2`. It carries the corrections
+that a reading of release 1.1's hand-off returned (design review, items H1
+to H9). Its figures come from run full-08 (`runs/full-08-release.rst`):
+`make -j2 signoff` from a clean clone of 5f8acb1 in an empty build folder
+that nothing else touched, then `signoff run --release` on both levels from
+a checkout of d14b92b on that build. Both levels' sign-offs inside `make
+signoff` failed their record check alone, because the new benches' drain
+burst lowered the power (tile 6.275 mW against 6.499 mW recorded, top
+71.77 mW against 73.81 mW); the record was rewritten from the trial build
+of run top-06, whose databases are byte-equal to run full-08's, before the
+release verdicts. Every project script of the run passed.
 
 - Benches: the drain burst and the random runs draw sensor data, so that
   most results are unclamped, with cover points for every lane of every
   tile and for both clamp ends; every output that the interface
-  specification defines after a reset is checked after every reset, mid-stall
-  resets and `out_addr` included; `make mutant-ports` compares the
-  surviving mutants' port traces with the design's in CI.
+  specification defines after a reset is checked after every reset,
+  mid-stall resets and `out_addr` included; `make mutant-ports` compares
+  the surviving mutants' port traces with the design's in CI.
 - Hand-off: the tile's views take the middle of the clock edges at the tile
   pins, checked within 8 ps by `make check-tile-clock-edge`; a table of the
   shortest clock-to-output time of every output port at SS, TT and FF goes
   with the views and is compared with the netlist in `make handoff`; `make
   signoff` runs the stand-alone SDC check.
 - Layout: a BUFx4f beside every output port whose driver lies over 20 um
-  away (441 ports in run top-06), and flat timing fails any output port
-  over 150 ps at the SDC's load (worst 42.6 ps in run top-06, 243 ps in run
-  full-07).
+  away (441 ports), and flat timing fails any output port over 150 ps at
+  the SDC's load (worst 42.6 ps, 243 ps in release 1.1).
 - Flow: one placement and one global-placement script for both levels, one
   selection procedure in the ECO, and the routing stage no longer prints
   FAIL for markers that it hands to the ECO stage.
+- Sign-off: SIGNOFF PASS at `cds_tile` and at `galatea_cds` with
+  `--release` (tile 28 passed, top 30 passed); setup +23.1 ps / +10.0 ps
+  at SS and hold +5.5 ps / +4.6 ps at FF (tile / top); 71.77 mW in the
+  drain burst at TT, the baseline of the power work that follows.
 
 ## Release 1.1
 
@@ -87,53 +95,54 @@ C11; it is not fit for tape-out.
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in `runs/`
-(table in `runs/index.rst`), each with its commit. Run full-07 is the
-release run of release 1.1.
+(table in `runs/index.rst`), each with its commit. Run full-08 is the
+release run of release 1.2, whose databases are byte-equal to those of the
+trial run top-06.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, drain burst | 96 codes per cycle | 96 | bench `+test=workload`, full-07 |
+| throughput, drain burst | 96 codes per cycle | 96 | bench `+test=workload`, full-08 |
 | output stage | two entries of 288 bits, both used | second entry written under every bank stall and catch-up, drained in order (tile bench, top bench) | tile-04 |
 | latency, port to port | fixed, at most 8 cycles | 5 cycles (6 with LANES = 12) with no hold | bench, RTL assertions |
-| tile cells | nearest 22,000 | 16,236 synthesized, 18,427 placed | full-07 |
-| tile outline | 1:2.5 at 52%, at most 4,700 um2 | 107.136 x 43.740 um (4,686 um2), 52.0%, core aspect 2.49 | full-07 |
-| tile setup at SS / hold at FF | 0 or better | +23.1 ps / +5.5 ps | full-07 |
-| tile clock tree | insertion within 600 ps, skew within 100 ps, slew 60 ps | 199.9 ps, 24.7 ps, 19.8 ps | full-07 |
-| tile static drop, own share | 1.0% | 0.16% | full-07 |
-| top outline | at most 83,500 um2 | 472.554 x 175.500 um (82,933 um2) | full-07 |
-| top channels | at most 10 um | 8.064 um between tiles, 9.936 / 9.882 um west / east | full-07 |
-| top setup at SS / hold at FF | 0 or better | +13.7 ps / +5.3 ps | full-07 |
-| top static drop, own share | 1.4% | 0.84% (VDD), 0.79% (VSS) | full-07 |
-| static drop, tile instance, both levels | 2.4%; 3% at 1.25 times the power | worst 0.52% (`u_tile3`, VSS), 0.66% at 1.25 times; top cells 1.05% at 1.25 times | full-07 |
-| clock tree, flat across tiles and top | insertion within 600 ps, skew within 100 ps | 491.8 ps, 65.2 ps at SS | full-07 |
-| clock slew (sign-off, TT) | 60 ps | 38.55 ps | full-07 |
-| port skew of `clk` (SS) | 47.05 ps | 31.8 ps | full-07 |
-| data slew (SS) | 0.32 ns | 0.2871 ns | full-07 |
-| output port edge (SS) | at most 150 ps at the SDC's load | 42.6 ps (`ahb_hrdata[29]`), bank ports 40.7 ps | top-06 |
-| clock edge at the tile pins | within 8 ps of the views | within 3.6 ps at SS, TT and FF | top-06 |
-| flat timing across the levels | 0 or better, no cell input over its slew limit | setup +15.0 ps at SS, hold +5.3 ps at FF (func), setup +629.7 ps at SS, hold +8.5 ps at FF (shift); no pin over its slew limit | full-07 |
-| SLVT share | at most 32% | 1.9% of 184,889 cells | full-07 |
-| power, drain burst (TT) | -- | 73.81 mW, 6.50 mW of it in each tile | full-07 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels with `--release` (tile 28 passed, top 30 passed) | full-07 |
-| coverage | 90% lines and branches | tile 100% / 100%, top 99.6% / 99.1% | full-07 |
-| mutants | 26 of 30, 14 of 20 in control | tile 29/30 and 20/20 (28/30 and 19/20 by the top bench alone), top 29/30 and 20/20 | full-07 |
+| tile cells | nearest 22,000 | 16,236 synthesized, 18,427 placed | full-08 |
+| tile outline | 1:2.5 at 52%, at most 4,700 um2 | 107.136 x 43.740 um (4,686 um2), 52.0%, core aspect 2.49 | full-08 |
+| tile setup at SS / hold at FF | 0 or better | +23.1 ps / +5.5 ps | full-08 |
+| tile clock tree | insertion within 600 ps, skew within 100 ps, slew 60 ps | 199.9 ps, 24.7 ps, 19.8 ps | full-08 |
+| tile static drop, own share | 1.0% | 0.16% | full-08 |
+| top outline | at most 83,500 um2 | 472.554 x 175.500 um (82,933 um2) | full-08 |
+| top channels | at most 10 um | 8.064 um between tiles, 9.936 / 9.882 um west / east | full-08 |
+| top setup at SS / hold at FF | 0 or better | +10.0 ps / +4.6 ps | full-08 |
+| top static drop, own share | 1.4% | 0.85% (VDD), 1.07% (VSS) | full-08 |
+| static drop, tile instance, both levels | 2.4%; 3% at 1.25 times the power | worst 0.53% (`u_tile3`, VSS), 0.66% at 1.25 times; top cells 1.33% at 1.25 times | full-08 |
+| clock tree, flat across tiles and top | insertion within 600 ps, skew within 100 ps | 488.6 ps, 62.5 ps at SS | full-08 |
+| clock slew (sign-off, TT) | 60 ps | 34.96 ps | full-08 |
+| port skew of `clk` (SS) | 47.05 ps | 17.8 ps | full-08 |
+| data slew (SS) | 0.32 ns | 0.2821 ns | full-08 |
+| output port edge (SS) | at most 150 ps at the SDC's load | 42.6 ps (`ahb_hrdata[29]`), bank ports 40.7 ps | full-08 |
+| clock edge at the tile pins | within 8 ps of the views | within 3.6 ps at SS, TT and FF | full-08 |
+| flat timing across the levels | 0 or better, no cell input over its slew limit | setup +9.9 ps at SS, hold +3.8 ps at FF (func), setup +614.9 ps at SS, hold +8.0 ps at FF (shift); no pin over its slew limit | full-08 |
+| SLVT share | at most 32% | 1.8% of 185,180 cells | full-08 |
+| power, drain burst (TT) | -- | 71.77 mW, 6.28 mW of it in each tile (73.81 mW in release 1.1, before the sensor draw) | full-08 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels with `--release` (tile 28 passed, top 30 passed) | full-08 |
+| coverage | 90% lines and branches | tile 100% / 100%, top 99.6% / 99.1% | full-08 |
+| mutants | 26 of 30, 14 of 20 in control | tile 29/30 and 20/20 (28/30 and 19/20 by the top bench alone), top 29/30 and 20/20 | full-08 |
 
 ## Status
 
-Release 1.1 gives **SIGNOFF PASS** at both levels in its release runs (run
-full-07), `signoff/pending` is empty, and the project's scripts of `make
-signoff` pass, flat timing included. The corrections of release 1.2 are
-landed and passed a trial build (run top-06: SIGNOFF PASS at both levels,
-`make signoff` 15 passed, 0 failed); the release run of 5f8acb1 and the
-tag `release-1.2` are open. Figures come from run full-07 unless they name
-run top-06; the status is that of the last commit.
+Both levels give **SIGNOFF PASS** in their release runs of release 1.2 (run
+full-08), `signoff/pending` is empty, and every project script of that
+run's `make signoff` passed, flat timing, the port edges, the tile clock
+edge, the hand-off table and the stand-alone SDCs included. The run's own
+sign-off steps failed their record check alone, on the power that the new
+benches lowered (Release 1.2). Figures come from run full-08 (commit 5f8acb1
+and the release checkout); the status is that of the last commit.
 
 Closed:
 
 - specification, interface and design review (`doc/`), with the reviews'
   findings R1 to R12, S1 to S5, O1 to O7 (the two-entry output stage), the
-  misses C1 to C12 of the full runs and the hand-off items H1 to H8, each
-  with its fix and its test or run;
+  misses C1 to C12 of the full runs and the hand-off items H1 to H9, each
+  with its fix and its test or run (H9 with the caveat below);
 - the two-entry output stage that the requirements name: the output stage
   stops on the hold of the current edge and the pipeline two edges later, so
   the second entry takes the word that stage S delivers while a hold keeps the
@@ -164,17 +173,17 @@ Closed:
 - the tile views' clock edge, the middle of the tile pins' edges, checked in
   `make signoff` (H4);
 - both levels from a clean checkout to GDS and views with SIGNOFF PASS in
-  their release runs (run full-07), and flat timing of both netlists passing
-  setup, hold, slew and port edges in both modes (run top-06);
-- the project's scripts of run full-07: scan shift through all 37 chains,
-  four-state reset, flat timing, clock insertion and skew flat across the
-  levels, the drop of each tile instance, Vt mix, utilization and both
-  floorplan checks pass (the top's floorplan check after the restore of
-  section 1 of the run record); in run top-06 also the tile clock edge, the
-  hand-off and the stand-alone SDC checks;
+  their release runs (run full-08), and flat timing of both netlists passing
+  setup, hold, slew and port edges in both modes;
+- the project's scripts of run full-08: both floorplan checks, scan shift
+  through all 37 chains, four-state reset, flat timing, clock insertion and
+  skew flat across the levels, the tile clock edge, the hand-off with its
+  table of shortest clock-to-output times, the stand-alone SDCs, the drop of
+  each tile instance, Vt mix and utilization pass, with no rerun;
 - hand-off: `make handoff` builds the tile's and the top's GDS, LEF, Liberty
   at SS, TT and FF, netlists, SPEF, the top's stand-alone SDCs with run
-  top-06's clock figures, and the table of shortest clock-to-output times,
+  top-06's clock figures (equal to run full-08's), and the table of shortest
+  clock-to-output times,
   which it compares with the netlist (H5); `make check-handoff-sdc` gives the
   sign-off's slacks within 0.117 ps and runs in `make signoff` (H6);
   integration notes, power and bump notes with the static drop table, and
@@ -182,15 +191,15 @@ Closed:
 
 Open:
 
-- the release run of release 1.2 (H9): `make -j2 signoff` from a clean
-  clone of 5f8acb1 in an empty build folder, then `signoff run --release` on
-  both levels, their record in `runs/` and the tag;
+- the record of release 1.2's figures was written from the trial build
+  before the release verdicts rather than before the release run, so that
+  run's own sign-off steps failed on it (H9, run full-08, section 3);
 - the sign-off's DRC judges only the windows it draws (36 of 55 on the tile,
-  173 of 864 on the top in run full-07);
+  173 of 864 on the top in run full-08);
 - flat timing reads the tile's inputs up to 35 ps worse in setup than the
   views where the edge is sharp (`u_tile0/cfg_rows[0]`, runs full-05 and
   full-06) and about 16.5 ps worse in hold; the ECO's 22 ps hold margin and
-  the flat check cover this, but the views themselves do not; in run top-06
+  the flat check cover this, but the views themselves do not; in run full-08
   flat hold into the tiles kept 3.8 ps at FF (`unload4_valid` into
   `u_tile4/miss_reg`), against 10.8 ps in run full-07;
 - a cell that the ECO puts on a routed net leaves the wire ahead of it
@@ -211,7 +220,7 @@ Open:
   it changed the synthesized netlist.
 
 The die is 472.554 x 175.500 um (82,933 um2) with tiles of 107.136 x 43.740 um
-(run full-07).
+(run full-08).
 
 ## Hand-off views
 
