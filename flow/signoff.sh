@@ -66,6 +66,7 @@ step clock_tree make check-clock-tree
 step tile_clock_edge make check-tile-clock-edge
 step handoff_sdc make check-handoff-sdc
 step ir_instances make check-ir-instances
+step power_window make check-power-window
 step vt_mix make vt-mix-top VT_TOP_INPUT=build/galatea_cds/6_final.odb VT_TILE_INPUT=build/cds_tile/6_final.odb
 step utilization_tile make utilization-tile UTIL_TILE_DB=build/cds_tile/6_2_route.odb
 step utilization_top make utilization-top UTIL_TOP_DB=build/galatea_cds/6_2_route.odb

@@ -77,3 +77,12 @@ plusargs = [
     "+test=reset +tile=0 +seed=2",
     "+test=random +tile=5 +seed=3",
 ]
+
+# ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+# Rising clock edges 166 and 1318 of the workload run, the span in which all
+# four bank ports transfer (power notes, section 4.1).
+[power]
+from_ns = 155.735
+to_ns   = 1239.767

@@ -35,6 +35,8 @@ step top_bench signoff run signoff/galatea_cds.toml --only lock,design,bench --o
 step tile_bench signoff run signoff/cds_tile.toml --only lock,design,bench --out build/ci/tile_bench
 step top_coverage_mutants signoff run signoff/galatea_cds.toml --only coverage,mutants --out build/ci/top_coverage_mutants
 step tile_coverage_mutants signoff run signoff/cds_tile.toml --only coverage,mutants --out build/ci/tile_coverage_mutants
+step power_window make check-power-window POWER_WINDOW_LOG=build/ci/top_bench/bench/run.test=workload.log
+step power_window_fails make check-power-window-bad POWER_WINDOW_LOG=build/ci/top_bench/bench/run.test=workload.log
 step mutant_ports make mutant-ports
 step mutant_ports_fails make mutant-ports-bad
 step bench_cover bash tests/bench_cover.sh

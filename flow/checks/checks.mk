@@ -233,3 +233,54 @@ BUMP_TABLE ?= doc/tables/bump_map.rst
 bump-table: $(TOP_BUMP_MAP) signoff/galatea_cds.toml flow/checks/bump_table.py
 	env BUMP_MAP=$(TOP_BUMP_MAP) SIGNOFF_CONFIG=signoff/galatea_cds.toml BUMP_TABLE=$(BUMP_TABLE) \
 	    python3 flow/checks/bump_table.py
+
+# ----------------------------------------------------------------------------
+# Power window against the drain burst
+# ----------------------------------------------------------------------------
+.PHONY: check-power-window check-power-window-bad
+
+# The workload run's log from a sign-off or CI bench run of the top
+POWER_WINDOW_LOG  ?= $(TOP_SIGNOFF)/bench/run.test=workload.log
+POWER_WINDOW      = python3 flow/checks/power_window.py --log $(POWER_WINDOW_LOG)
+POWER_WINDOW_CASE = tests/cases/power_window_shifted.toml
+
+check-power-window: flow/checks/power_window.py
+	$(POWER_WINDOW) signoff/cds_tile.toml signoff/galatea_cds.toml
+
+# The same window five clock periods later
+check-power-window-bad: flow/checks/power_window.py $(POWER_WINDOW_CASE)
+	@mkdir -p $(CHECKS_DIR)
+	@if $(POWER_WINDOW) $(POWER_WINDOW_CASE) > $(CHECKS_DIR)/power_window_bad.log 2>&1; then \
+	    echo "power_window passed $(POWER_WINDOW_CASE), which must fail"; exit 1; \
+	fi
+	grep '^FAIL' $(CHECKS_DIR)/power_window_bad.log
+	grep -q 'ends 4.705 ns after the burst' $(CHECKS_DIR)/power_window_bad.log
+
+# ----------------------------------------------------------------------------
+# Drain-burst power by group and unit
+# ----------------------------------------------------------------------------
+.PHONY: power-table power-table-bad
+
+# The table names the run of the sign-off results, so POWER_TABLE_RUN must
+# be given, e.g. make power-table POWER_TABLE_RUN=base-13.
+POWER_TABLE     ?= doc/tables/power_breakdown.rst
+POWER_TABLE_RUN ?=
+POWER_TABLE_BAD  = $(CHECKS_DIR)/power_table_bad
+
+power-table: flow/checks/power_table.py
+	@test -n "$(POWER_TABLE_RUN)" || { echo "POWER_TABLE_RUN is not set"; exit 1; }
+	python3 flow/checks/power_table.py --tile $(TILE_SIGNOFF) --top $(TOP_SIGNOFF) \
+	    --run $(POWER_TABLE_RUN) --out $(POWER_TABLE) $(LIBS_TT)
+
+# The tile's results with every fifth instance row dropped
+power-table-bad: flow/checks/power_table.py
+	@rm -rf $(POWER_TABLE_BAD)
+	@mkdir -p $(POWER_TABLE_BAD)/tile/power
+	ln -s $(abspath $(TILE_SIGNOFF))/report.json $(abspath $(TILE_SIGNOFF))/layout $(POWER_TABLE_BAD)/tile/
+	awk 'NR == 1 || NR % 5 != 0' $(TILE_SIGNOFF)/power/instances.tsv > $(POWER_TABLE_BAD)/tile/power/instances.tsv
+	@if python3 flow/checks/power_table.py --tile $(POWER_TABLE_BAD)/tile --top $(TOP_SIGNOFF) \
+	        --run bad --out $(POWER_TABLE_BAD)/table.rst $(LIBS_TT) > $(POWER_TABLE_BAD)/run.log 2>&1; then \
+	    echo "power_table passed a tile with rows missing, which must fail"; exit 1; \
+	fi
+	grep '^FAIL' $(POWER_TABLE_BAD)/run.log
+	grep -q '^FAIL power_table: tile: instances sum to' $(POWER_TABLE_BAD)/run.log

@@ -148,6 +148,7 @@ top_figures = read_figures(top_dir)
 tile_figures = read_figures(tile_dir)
 top_power = figure(top_figures, "power_mw", top_dir)
 tile_power = figure(tile_figures, "power_mw", tile_dir)
+window = figure(top_figures, "workload_ns", top_dir)
 tile_width = figure(tile_figures, "die_width_um", tile_dir)
 tile_height = figure(tile_figures, "die_height_um", tile_dir)
 
@@ -237,7 +238,8 @@ text = [
     ".. Written by flow/checks/ir_table.py (make ir-table) from the sign-off",
     f".. results of run {run}. Edit the script, not this file.",
     "",
-    textwrap.fill(f"The drops of run {run} at the drain-burst power P of the bench's workload "
+    textwrap.fill(f"The drops of run {run} at the drain-burst power P, averaged over the "
+                  f"{window:.3f} ns of the workload run in which all four bank ports transfer "
                   f"({top_power:.2f} mW at the top, of which {tile_power:.2f} mW in each tile) and a "
                   f"supply of {supply:g} V are given in the following table, against {limit:g}% of "
                   f"the supply at {scale:g} P.", width=78),
