@@ -18,7 +18,10 @@ stage added findings O1 to O7. The first full pass (run full-01) left the
 misses C1 to C7, the closure runs full-03 and full-04 the misses C8 to
 C10, and the slew count that flat timing gained in run top-05 the misses C11
 and C12. A reading of release 1.1's hand-off as an integrating chip team
-reads one added the items H1 to H9. Each finding is given in the following
+reads one added the items H1 to H9. The plan to recover drain-burst power
+was reviewed before any change (P1 to P5), and a fresh review of its two
+changes, the buffers behind the clock gates and the skid entries' load,
+added P6 to P8. Each finding is given in the following
 table with its failing case, its severity, the fix now in the specification or
 the reason for none, its status and the testbench run (``+test=NAME``) or flow
 run that covers it.
@@ -600,6 +603,102 @@ run that covers it.
      - fixed
      - run full-08 (every project script passed with no rerun; SIGNOFF
        PASS at both levels with ``--release``)
+
+   * - P1
+     - ``[power]`` had no window, so the power was the average of the whole
+       workload run (71.77 mW in release 1.2) with the reset, configuration
+       and STATUS polling in it. Gating the clock while no frame runs would
+       have met a 10% target with no change in the burst, and the static
+       drop was judged below 1.25 times the burst's power.
+     - high
+     - ``from_ns`` and ``to_ns`` at both levels over the span in which all
+       four bank ports transfer (power notes, section 4.1), with a check
+       against the workload log. Baseline and target are taken in that
+       window, and the drop table is written at that power.
+     - fixed
+     - ``make check-power-window`` in CI and ``make signoff``, and a window
+       five periods late, which fails; run base-13
+   * - P2
+     - Levers on port buffers or the clock tree move the table of shortest
+       clock-to-output times (0.5 ps), the stand-alone SDCs' clock figures
+       and the tiles' clock-pin edges (8 ps), each compared inside ``make
+       signoff``, so a release run with no rerun would fail as release
+       1.2's did on its record.
+     - high
+     - Every compared figure is written from one trial build of the release
+       candidate and committed before the release run; the views are
+       rebuilt and the trial repeated if the pin edge moves.
+     - open
+     - the release run of release 1.3
+   * - P3
+     - ``make signoff`` runs without ``--release``, and a clean clone has no
+       lock beside it; a pending row fails ``--release``.
+     - medium
+     - ``signoff run --release`` on the release build from the same commit
+       with the lock beside it. A power goal missed after three attempts
+       stays pending and the README says that the release is not signed
+       off on it. At a release the top bench alone counts for the tile's
+       mutants (28 of 30 in release 1.2 against 26).
+     - open
+     - the release run of release 1.3
+   * - P4
+     - Levers judged at placement show no power: the power check needs the
+       final netlist with extracted wires and gate-level activity, and at
+       placement there is no clock tree, no hold cell and no routed wire,
+       while flat hold is +3.8 ps.
+     - medium
+     - Levers are judged on routed trials with ``signoff run --only
+       power,timing`` and flat timing; placement only screens them.
+     - fixed
+     - runs pwr-01 and pwr-02
+   * - P5
+     - A keep-out over the strips between the tiles and the die's edges
+       would break hold repair: the strips carry M7 straps under the mesh
+       and are the only rows between the unload ports and the tiles'
+       unload pins, holding the port buffers and hold cells.
+     - medium
+     - No keep-out. The power notes (section 4.4) say what sets the drop
+       there and show it at the burst's power.
+     - fixed
+     - run base-13
+   * - P6
+     - With a buffer behind each clock gate, the top's tap balance followed
+       only the tree builder's buffer cells, so it counted the new BUFx12f
+       inputs as registers. The registers behind them would land one buffer
+       delay (34 to 36 ps at SS) after their tap's target, which moves the
+       mean arrival that the port budgets refer to by about 30 ps and
+       leaves the ungated port registers early against it.
+     - medium
+     - The tap balance follows the gate buffers too, and the trunk report
+       prints each group's pin count.
+     - open
+     - run pwr-01 (``5_cts_balanced_trunk.txt``: the gate groups count
+       registers) and the sign-off's port skew
+   * - P7
+     - The skid entries' new load enable brings ``bankB_ready`` back to the
+       entries' clock-gate enables, the path that missed by 39.5 ps at SS in
+       run top-03. The head's enable is no fair proxy: without wires the
+       path from ``bankB_ready`` reached the skid gates in 147.9 ps through
+       four cells and twelve gates a bank, against 85.1 ps to the head's.
+     - medium
+     - The change is accepted only from a routed trial in which all 48 skid
+       gate enables meet setup at SS. The ports' behaviour is unchanged: a
+       proof (abc pdr) of the bank port of release 1.2 against the changed
+       one shows every output equal in every cycle, with any input sequence
+       and reset, and the twelve runs of the locked benches pass.
+     - open
+     - run pwr-02
+   * - P8
+     - The buffers behind the gates move the insertion at both levels, so
+       the hand-off's stand-alone SDC figures, the table of shortest
+       clock-to-output times and the documents that give the insertion and
+       the skid entries' load rule go stale.
+     - low
+     - The figures are written again from the trial build of the release
+       candidate (P2), and the specification (sections 4.4 and 12) and the
+       bank port's comment follow the change.
+     - open
+     - ``make handoff`` and ``make check-handoff-sdc`` in the release run
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the

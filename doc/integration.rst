@@ -105,25 +105,27 @@ section 6.1). The period is 941 ps in functional mode and 10 ns in shift mode.
 The latch array and the frame-buffer banks must clock their port registers at
 the block's mean register insertion, at each corner, within 30 ps (interface
 specification, section 7). The port budgets of section 5 count from that
-arrival. The arrivals of run full-07 (sign-off clock figures, from the ``clk``
-and ``hclk`` pins) are given in the following table.
+arrival. The arrivals of run full-08, the release run of release 1.2 (the
+sign-off's clock figures, from the ``clk`` and ``hclk`` pins), are given in
+the following table.
 
-======  ========================  ==============================  =================
-Corner  ``clk`` mean insertion    Latest ``clk`` port register    ``hclk`` mean
-======  ========================  ==============================  =================
-SS      460.0 ps                  491.8 ps (31.8 ps after mean)   184.8 ps
-TT      355.8 ps                  380.3 ps (24.5 ps after mean)   136.8 ps
-FF      295.6 ps                  316.1 ps (20.5 ps after mean)   109.8 ps
-======  ========================  ==============================  =================
+======  ========================  ====================================  =================
+Corner  ``clk`` mean insertion    ``clk`` port register farthest        ``hclk`` mean
+                                  from the mean
+======  ========================  ====================================  =================
+SS      468.4 ps                  450.6 ps (17.8 ps before the mean)    183.6 ps
+TT      362.0 ps                  348.4 ps (13.7 ps before the mean)    134.6 ps
+FF      300.8 ps                  287.7 ps (13.0 ps before the mean)    106.8 ps
+======  ========================  ====================================  =================
 
-In run full-07 the latest port register was a bit of bank 3's head
-(``u_bank3``), at the east end of the trunk. The tiles' own registers lie
-behind their views in that figure: the tile register that captures
-``unload_valid`` (``miss_reg``) is clocked about 62 ps after the mean at FF,
+In run full-08 that register was a bit of bank 2's head (``u_bank2``) at SS
+and bank 1's valid flop at TT and FF. The tiles' own registers lie behind
+their views in that figure: in run full-07 the tile register that captures
+``unload_valid`` (``miss_reg``) was clocked about 62 ps after the mean at FF,
 so the top puts a delay cell ahead of every tile input that is short of hold,
-and flat timing passes hold into the tiles with 10.8 ps at FF (section 9). A
-neighbour clocked near the ``clk`` pin edge instead of this arrival sees bank
-writes fail setup and unload captures fail hold.
+and flat timing passes hold into the tiles with 3.8 ps at FF in run full-08
+(section 9). A neighbour clocked near the ``clk`` pin edge instead of this
+arrival sees bank writes fail setup and unload captures fail hold.
 
 3.2 Fabric clock
 ----------------
@@ -211,24 +213,26 @@ x 4.7 um. The DEF also carries small pin shapes where the M1 and M2 rails and
 the M8 straps meet the west and east die edges. The bumps land on the M9
 straps, and no signal of the block uses M8 or M9.
 
-The drain-burst power of the bench's workload (``+test=workload``) at the TT
-corner is given in the following table for run full-07.
+The drain-burst power at the TT corner is given in the following table. It is
+the power over the span of the bench's workload run (``+test=workload``) in
+which all four bank ports transfer (power notes, section 4.1), measured on
+release 1.2 as rebuilt by run base-13. Releases 1.0 to 1.2 gave the average
+over the whole workload run instead, which also holds the reset, the
+configuration and the STATUS polling (71.77 mW in release 1.2).
 
 ==========================  ==========  ==============
 Part                        Power       At 1.25 times
 ==========================  ==========  ==============
-whole block                 73.81 mW    92.26 mW
-eight tiles, 6.50 mW each   51.99 mW    64.99 mW
-the top's own cells         21.82 mW    27.27 mW
+whole block                 84.62 mW    105.77 mW
+eight tiles, 7.37 mW each   58.94 mW    73.68 mW
+the top's own cells         25.68 mW    32.09 mW
 ==========================  ==========  ==============
 
-At the 0.7 V of the TT corner the block draws 105 mA in the drain burst of
-run full-07. The grid, the bump map and the static drop of every tile instance
-are given in the power grid and bump notes. In run full-07 every tile instance
-and the top's own cells stay within 3% of the supply at 1.25 times this power
-(worst ``u_tile3`` at 0.66% on ``VSS`` and the top's cells at 1.05% on
-``VDD``), and the top's own share (1.4% at the drain-burst power) is met with
-0.84%.
+At the 0.7 V of the TT corner the block draws 121 mA in the drain burst. The
+grid, the bump map and the static drop of every tile instance are given in the
+power grid and bump notes. At this power the top's own share of the drop
+(1.4% at the drain-burst power) is met with 1.29% on ``VSS`` and 0.95% on
+``VDD``.
 
 7 Scan
 ======

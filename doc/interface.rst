@@ -99,7 +99,7 @@ Port               Dir  Width  Budget  Reset  Meaning
 ``cfg_words``      in   10     500            words per row and tile (``W``)
 ``cfg_rows``       in   14     500            rows (``H``)
 ``out_data``       out  288    700     none   head word of the output stage
-``out_addr``       out  18     700     none   bank address of the head word
+``out_addr``       out  18     700     note   bank address of the head word
 ``out_valid``      out  4      700     0      one-hot bank select, all 0 when nothing is sent
 ``miss``           out  1      700     0      an acceptance cycle passed with ready high and
                                               valid low, flagged on the output stage's time
@@ -110,6 +110,18 @@ Port               Dir  Width  Budget  Reset  Meaning
 ``scan_in``        in   4      shift          chain inputs, unused in the RTL
 ``scan_out``       out  4      shift   0      chain outputs, 0 in the RTL
 =================  ===  =====  ======  =====  =====================================================
+
+``out_addr`` has no reset of its own. Its register loads the address counter
+at every edge while the registered reset acts, so after a reset it gives the
+address (specification, section 4.3) of the first word of the aborted frame
+that had not entered the head. Before the first frame after power-up its
+value is not defined.
+A word can still enter the head at the edge after the first low sample of
+``rst_n``, because the control takes the reset one edge after the pin. The
+words counted are those that entered up to the following edge when ``rst_n``
+is low for two cycles or more, and up to the first low sample when it is low
+for one cycle. The value holds from the second edge after the first low
+sample until the next frame's first word enters the head.
 
 2.3 Scan ports
 --------------

@@ -1234,16 +1234,9 @@ and ``out_addr`` have no reset value (interface specification, section 2.2),
 but their registers are clocked through the reset (section 3.5). ``out_data``
 is checked after the six-cycle reset as the table above gives.
 
-The address counter has no reset and the control takes the reset one edge
-after the pin, so a word can still enter the head at the edge that follows the
-first low sample of ``rst_n``. The address register loads the counter at every
-edge of the registered reset. After a reset that aborts a frame, ``out_addr``
-must therefore hold the address (section 4.3) of the first word of that frame
-not yet in the head. The words counted are those that entered up to the
-following edge when ``rst_n`` is low for two cycles or more, and up to the
-first low sample when it is low for one cycle. The check runs from the second
-edge after the first low sample until the next frame's first word enters the
-head.
+After every reset the bench also checks ``out_addr`` against the rule of the
+interface specification (section 2.2), from the second edge after the first
+low sample of ``rst_n`` until the next frame's first word enters the head.
 
 ``tests/tile_bench_cases.sh`` shows these checks failing on two broken inputs
 under ``tests/cases/``. With every frame's offset fixed at -4096

@@ -84,11 +84,18 @@ clock insertion / skew, flat, SS       491.8 / 65.2        488.6 / 62.5
 port skew of ``clk`` (SS)              31.8                17.8
 clock slew (TT)                        38.55               34.96
 data slew (SS)                         287.1               282.1
-static drop, top                       0.84%               1.14%
+static drop, top, VDD / VSS            0.84% / 0.79%       0.85% / 1.07%
 worst tile instance drop               0.524%              0.527%
 power, drain burst (TT)                73.81 mW            71.77 mW
 SLVT share                             1.9%                1.8%
 =====================================  ==================  ==================
+
+The top's static drop is the sign-off's ``ir`` figure of each net over the
+whole workload run. An earlier version of this table gave 1.14%, which no
+result of the run's sign-off folders holds. Every sign-off of this build
+(the run's own, the release verdict and the trial's) reads 0.85% on VDD and
+1.07% on VSS. Power notes, section 4.2, gives the drop at the drain burst's
+power.
 
 Every project script of ``make signoff`` passed, with no rerun: the
 hand-off with its table of shortest clock-to-output times (1,307 ports

@@ -42,6 +42,8 @@ full-07   606bb49       release    +13.7 (t)     0         +5.3        0        
 top-06    b1dcfe3 (c)   sign-off   +10.0 (t)     0         +4.6        0         0       42,894 (t)
 full-08   5f8acb1       release    +23.1         0         +5.5        0         0       2,639
 full-08   5f8acb1       release    +10.0 (t)     0         +4.6        0         0       42,894 (t)
+base-13   2f32726       release    +23.1         0         +5.5        0         0       2,639
+base-13   2f32726       release    +10.0 (t)     0         +4.6        0         0       42,894 (t)
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
 (i) ideal clocks. (f) brought forward to later commits during the run, as
@@ -67,7 +69,10 @@ new checks ran from 5f8acb1 on it (the trial of release 1.2's hand-off
 corrections). Run full-08 is ``make signoff`` from a clean clone and the
 release run of both levels (release 1.2); its own sign-off steps failed their
 record check on the power that the new benches lowered, and the release
-verdicts from d14b92b gave SIGNOFF PASS at both levels. Runs ir-01, flat-01 and clock-01 are
+verdicts from d14b92b gave SIGNOFF PASS at both levels. Run base-13 is
+``make signoff`` from a clean clone of release 1.2, the baseline of the
+power work: every step passed, with SIGNOFF PASS at both levels, and its
+databases are byte-equal to run full-08's. Runs ir-01, flat-01 and clock-01 are
 diagnoses on run full-01's databases and have no row. (t) the top, with the eight tiles; the first full-01 row
 is the tile. (e) built from 847ec72, its ECO and later stages from d42599c;
 final-stage figures. (r) with the top's own

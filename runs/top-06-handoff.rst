@@ -55,11 +55,18 @@ clock insertion / skew, flat, SS     491.8 / 65.2            488.6 / 62.5
 port skew of ``clk`` (SS)            31.8                    17.8
 clock slew (TT)                      38.55                   34.96
 data slew (SS)                       287.1                   282.1
-static drop, top                     0.84%                   1.14%
+static drop, top, VDD / VSS          0.84% / 0.79%           0.85% / 1.07%
 worst tile instance drop             0.524% (``u_tile3``)    0.527% (``u_tile3``)
 power, drain burst (TT)              73.81 mW                74.09 mW
 cell area of the top                 42,860.7 um2            42,894.2 um2
 ===================================  ======================  ======================
+
+The top's static drop is the sign-off's ``ir`` figure of each net over the
+whole workload run. An earlier version of this table gave 1.14%, which no
+result of the run's sign-off folders holds. Every sign-off of this build
+(the run's own, the release verdict and the trial's) reads 0.85% on VDD and
+1.07% on VSS. Power notes, section 4.2, gives the drop at the drain burst's
+power.
 
 The buffers beside the output ports went in at placement, where 441 ports
 had their driver more than 20 um away. The wire ahead of each now ends on a

@@ -126,6 +126,15 @@ from   = ["scan_in"]
 reason = "scan data reaches the tiles' chains only in shift mode; in functional mode scan_en is 0 and every scan mux takes its functional input"
 
 # ----------------------------------------------------------------------------
+# Drain-burst power
+# ----------------------------------------------------------------------------
+# At most 90% of the 84.616 mW that release 1.2 draws in the burst window
+# (run base-13, power notes section 4.2)
+[[goal]]
+figure = "power_mw"
+max    = 76.15
+
+# ----------------------------------------------------------------------------
 # Power window
 # ----------------------------------------------------------------------------
 # Rising clock edges 166 and 1318 of the workload run, the span in which all
