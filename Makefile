@@ -82,7 +82,8 @@ $(TILE)/4_3_place.lef: $(TILE)/4_3_place.odb
 # ----------------------------------------------------------------------------
 .PHONY: tile-cts tile-grt tile-route tile-eco tile-fill tile-final tile-views tile-stages
 
-ROUTE_SCRIPTS = $(PNR_SCRIPTS) flow/scripts/post_tree.tcl flow/scripts/leaf_span.tcl
+ROUTE_SCRIPTS = $(PNR_SCRIPTS) flow/scripts/post_tree.tcl flow/scripts/leaf_span.tcl \
+                flow/scripts/gated_clocks.tcl
 TILE_VIEWS    = $(TILE)/views
 TILE_CORNERS  = SS TT FF
 

@@ -142,6 +142,13 @@ export CTS_BUFFERS            = BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(
                                 BUFx12_ASAP7_75t_$(PRIMARY_VT)
 export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_$(PRIMARY_VT)
 
+# Buffer and largest register group behind a clock gate. A BUFx16f with all
+# 96 registers of a gate reached 91 ps of clock slew at TT in placement
+# estimates, against the 60 ps limit. Halves of 48 on a BUFx12f reached 35
+# there and 52.6 ps on the routed tile (run pwr-01).
+export GATED_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_$(PRIMARY_VT)
+export GATED_CLOCK_FANOUT     = 48
+
 # Setup repairs after the tree keep 40 ps, which also keeps hold buffers off
 # the long paths of the spine inputs. At 10 ps one such buffer cost a
 # cfg_rows path 78 ps at SS.

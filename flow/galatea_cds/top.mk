@@ -238,7 +238,7 @@ TOP_ROUTE_THREADS = 8
 
 TOP_CORNERS      = SS TT FF
 TOP_TREE_SCRIPTS = $(TOP_PNR_SCRIPTS) flow/scripts/post_tree.tcl flow/scripts/leaf_span.tcl \
-                   flow/galatea_cds/trunk.tcl
+                   flow/scripts/gated_clocks.tcl flow/galatea_cds/trunk.tcl
 
 # The stage scripts of both levels read the top's values under the common
 # names. The routed database is kept with its markers, so that the later

@@ -321,17 +321,8 @@ proc build_trunk {} {
         }
     }
 
-    # Every gated net gets its own tree, hclk's too. The gated nets are renamed
-    # first, because the tree builder takes names and theirs hold brackets.
-    set gated 0
-    foreach inst [$block getInsts] {
-        if {[is_clock_gate $inst]} {
-            set net [[$inst findITerm GCLK] getNet]
-            $net rename clk_gated$gated
-            lappend leaf_nets clk_gated$gated
-            incr gated
-        }
-    }
+    # The nets behind the clock gates already have their buffers (cts.tcl),
+    # so only hclk gets a tree of its own.
     lappend leaf_nets hclk
 
     # The trunk keeps its cells and wires through every repair, and is routed
@@ -396,10 +387,10 @@ proc mean_arrival {pins corner} {
     return [expr {1e12 * $sum / $count}]
 }
 
-# Clock pins of the registers below a tap, through the tree's buffers and
-# the clock gates.
+# Clock pins of the registers below a tap, through the tree's buffers, the
+# clock gates and the buffers behind them.
 proc leaf_registers {tap} {
-    set buffers [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+    set buffers [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(GATED_CLOCK_BUFFER)]
     set block [ord::get_db_block]
     set pins {}
     set nets [list [[[$block findInst $tap] findITerm Y] getNet]]
@@ -514,7 +505,8 @@ proc balance_taps {corner} {
 # Report
 # ----------------------------------------------------------------------------
 
-# Register arrival of each tap group at each corner, and their spread.
+# Register arrival and pin count of each tap group at each corner, and the
+# groups' spread.
 proc report_trunk {stage} {
     set groups [tap_groups]
     set lines {}
@@ -523,7 +515,7 @@ proc report_trunk {stage} {
         set values [dict values $arrivals]
         set line [format "%-3s tile insertion %6.1f ps" $corner [tile_insertion $corner]]
         dict for {group arrival} $arrivals {
-            append line [format "  %s %6.1f" $group $arrival]
+            append line [format "  %s %6.1f (%d)" $group $arrival [llength [dict get $groups $group]]]
         }
         lappend lines $line
         lappend lines [format "%-3s tap groups from %6.1f to %6.1f ps, spread %5.1f ps" $corner \

@@ -4,6 +4,7 @@
 # ============================================================================
 source flow/scripts/platform.tcl
 source flow/scripts/post_tree.tcl
+source flow/scripts/gated_clocks.tcl
 
 read_stage 4_3_place
 read_constraints $::env(SDC_FUNC)
@@ -40,17 +41,31 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Gated clocks
+# ----------------------------------------------------------------------------
+# The registers behind each clock gate get one buffer per group of at most
+# GATED_CLOCK_FANOUT, before the tree is built. Left to the tree builder,
+# each gate's 96 registers got an H-tree of ten BUFx12 that held most of
+# the level's clock buffers (power notes, section 4.5). The tree builder sees
+# these buffers and balances the gates with them.
+set gate_buffers [buffer_gated_clocks $::env(GATED_CLOCK_BUFFER) $::env(GATED_CLOCK_FANOUT)]
+puts "$gate_buffers buffers behind the clock gates"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 # Where the level has a clock trunk, the trunk is built first and only its
 # leaf nets and hclk go to the tree builder, so that the trunk is not
-# buffered again. The trunk alone carries a non-default rule.
+# buffered again. The trunk alone carries a non-default rule. Either way
+# the nets behind the gates are left out, so that their buffers stay alone.
 if {[has_trunk]} {
     keep_strip_rows
     set tree_nets [list -clk_nets [build_trunk]]
     set tree_options {-apply_ndr none}
 } else {
-    set tree_nets {}
+    set tree_nets [list -clk_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
     set tree_options -repair_clock_nets
 }
 
