@@ -333,6 +333,11 @@ a gate is clocked while the tile is in reset. The gate's test input is
 ``scan_en``. The valid flags and the control flops run on the ungated clock.
 The tile holds 25 gates (run tile-01).
 
+In the layout the flops behind each gate are split by place into groups of
+at most 48, and each group has one BUFx12f beside it, placed before the
+clock tree is built (power notes, section 4.5). The tree builder then
+builds the tree to the gates and the ungated flops alone.
+
 4 Top
 =====
 
@@ -448,12 +453,14 @@ delivers in the next two cycles wait in stage O (section 3.3). The tiles
 still stop sending from the cycle that starts at edge ``n+2``, so the skid
 depth is unchanged.
 
-A skid entry loads every arriving word while the write pointer names it, not
-only the words that must wait. The named entry is free unless all three hold
-words, and then the same edge moves the oldest, which the pointer also names,
-into the head. A word that goes straight to the head therefore writes only a
-free entry, and the entries' clock-gate enables follow the crossbar's valid and
-the registered pointer, without ``bankB_ready``.
+A skid entry loads only a word that must wait: its clock-gate enable is
+the skid write (the arriving word meets a full head that is not popped, or
+words already waiting) for the entry that the write pointer names. In the
+drain burst every word goes straight to the head, so no entry is clocked.
+The enables therefore follow ``bankB_ready``, as the head's does. Up to
+release 1.2 an entry loaded every arriving word while the pointer named it,
+which kept ``bankB_ready`` off the enables but clocked one entry of every
+bank in every cycle of the burst (section 12).
 
 The head's input selects come from registered state alone, so the crossbar word
 passes one AND-OR level on its way into the head. The head stores the word
@@ -1434,3 +1441,12 @@ The table below lists each change after the freeze with its reason.
      - Review against the requirements, which name a two-entry output stage
        that holds 288-bit words. The tile had one entry with ``LANES`` = 24
        (design review, finding I2).
+   * - ``rtl/cds_bank_port.sv``
+     - A skid entry loads only a word that must wait (section 4.4), which
+       undoes the first change of this table; ``bankB_ready`` reaches the
+       entries' clock-gate enables again. The ports' behaviour is unchanged,
+       as a proof against release 1.2's bank port shows
+       (``tests/skid_equivalence.sh``).
+     - Power in the drain burst (power notes, section 4.3): the entry that
+       the write pointer named loaded every word of the burst, 3.4 mW of
+       the top's 25.7 mW in run base-13 (design review, items P7 and P8).

@@ -72,13 +72,9 @@ module cds_bank_port (
     // ------------------------------------------------------------------------
     // Skid entries
     // ------------------------------------------------------------------------
-    // An entry loads on every arriving word that the write pointer names.
-    // That entry is free unless all three hold words, and then the same
-    // cycle moves the oldest, which the pointer also names, into the head;
-    // so a word that goes straight to the head leaves only a free entry
-    // written. The load then waits for the crossbar's valid alone and not
-    // for the bank's ready, which the clock gates' enables could not meet
-    // at the slow corner after the top's first routing.
+    // An entry loads only a word that must wait, so that a stream that goes
+    // straight to the head clocks no entry. The enable follows the bank's
+    // ready, as the head's does.
     logic [2:0][305:0] skid_word;
 
     for (genvar entry = 0; entry < 3; entry++) begin : g_skid
@@ -88,7 +84,7 @@ module cds_bank_port (
             .clk     (clk),
             .reset   (reset),
             .scan_en (scan_en),
-            .load    (push_valid && write_pointer == 2'(entry)),
+            .load    (skid_write && write_pointer == 2'(entry)),
             .d       (push_word),
             .q       (skid_word[entry])
         );
