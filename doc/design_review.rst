@@ -21,7 +21,7 @@ and C12. A reading of release 1.1's hand-off as an integrating chip team
 reads one added the items H1 to H9. The plan to recover drain-burst power
 was reviewed before any change (P1 to P5), and a fresh review of its two
 changes, the buffers behind the clock gates and the skid entries' load,
-added P6 to P8. Each finding is given in the following
+added P6 to P8, and their trial run pwr-02 the miss P9. Each finding is given in the following
 table with its failing case, its severity, the fix now in the specification or
 the reason for none, its status and the testbench run (``+test=NAME``) or flow
 run that covers it.
@@ -671,9 +671,9 @@ run that covers it.
      - medium
      - The tap balance follows the gate buffers too, and the trunk report
        prints each group's pin count.
-     - open
-     - run pwr-01 (``5_cts_balanced_trunk.txt``: the gate groups count
-       registers) and the sign-off's port skew
+     - fixed
+     - runs pwr-01 and pwr-02 (``5_cts_balanced_trunk.txt``: the gate
+       group counts 4,896 registers, within 8.6 ps of the other groups)
    * - P7
      - The skid entries' new load enable brings ``bankB_ready`` back to the
        entries' clock-gate enables, the path that missed by 39.5 ps at SS in
@@ -685,9 +685,14 @@ run that covers it.
        gate enables meet setup at SS. The ports' behaviour is unchanged: a
        proof (abc pdr) of the bank port of release 1.2 against the changed
        one shows every output equal in every cycle, with any input sequence
-       and reset, and the twelve runs of the locked benches pass.
+       and reset, and the twelve runs of the locked benches pass. In run
+       pwr-02 the 48 enables met setup with 0.04 ps to spare at SS (the
+       heads' with 7.8 ps), and the ECO's hold repair put a hold
+       cell on a ``bank2_ready`` net that the skid count shares, which then
+       missed setup by 21.3 ps at SS.
      - open
-     - run pwr-02
+     - ``tests/skid_equivalence.sh`` and its failing case in CI; run
+       pwr-02
    * - P8
      - The buffers behind the gates move the insertion at both levels, so
        the hand-off's stand-alone SDC figures, the table of shortest
@@ -699,6 +704,19 @@ run that covers it.
        bank port's comment follow the change.
      - open
      - ``make handoff`` and ``make check-handoff-sdc`` in the release run
+
+   * - P9
+     - At the top the registers behind a gate spread along the bank's part of
+       the spine, so a group of 48 cut in two by place still spans tens of
+       microns. In run pwr-02 their BUFx12f gave 91 ps of clock slew at TT
+       (limit 60, 162 pins over), the heads' groups were clocked up to 79 ps
+       before the mean at SS (bar 47.05 ps, 168 port registers over), and
+       three gate buffers far from their ICGx1 saw 387 ps edges (limit 320).
+     - medium
+     - Groups bounded by their span as well as their count, and a stronger
+       clock gate where a gate drives more than one buffer.
+     - open
+     - run pwr-02; the next trial
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the

@@ -282,15 +282,15 @@ the whole run, as its own sign-off measured it, with the power in the window
 (``signoff run --only power,ir`` at both levels on the same build). Power is
 at TT, in mW.
 
-=================================  ==========  ==========
-Figure                             Whole run   Window
-=================================  ==========  ==========
-tile, each of eight                6.275       7.368
-top's own cells and wires          21.567      25.675
-total                              71.769      84.616
-energy per result (pJ)             0.704       0.829
-top's static drop, VDD / VSS (%)   0.85 / 1.07 0.95 / 1.29
-=================================  ==========  ==========
+=================================  ============  ============
+Figure                             Whole run     Window
+=================================  ============  ============
+tile, each of eight                6.275         7.368
+top's own cells and wires          21.567        25.675
+total                              71.769        84.616
+energy per result (pJ)             0.704         0.829
+top's static drop, VDD / VSS (%)   0.85 / 1.07   0.95 / 1.29
+=================================  ============  ============
 
 The target of the power work is 90% of the window's total, 76.15 mW. The
 top's drop on VSS at the burst's power is 1.29%, within its share of 1.4%.
@@ -393,3 +393,26 @@ since every data register is gated and loads only on a valid word. Leakage
 is 0.3 mW, so a change of Vt saves nothing that counts. The sign-off's power
 check counts no glitches, so a change that only removes glitches is not
 listed.
+
+4.6 Trials
+----------
+
+Both changes were built as routed trials from release 1.2's placed tile and
+judged with the sign-off's power, ir and timing checks. The results are
+given in the following table (TT power in the burst window, mW).
+
+========================  ========  ========  ========  ============================
+Run                       Tile      Top own   Total     Timing
+========================  ========  ========  ========  ============================
+base-13 (release 1.2)     7.368     25.675    84.616    met
+pwr-01 (gate buffers)     6.873     24.606    79.588    hold -0.25 ps at the top,
+                                                        flat hold -0.6 ps
+pwr-02 (both changes)     6.873     20.913    75.895    setup -21.3 ps, clock slew
+                                                        and port skew missed
+========================  ========  ========  ========  ============================
+
+Run pwr-02 meets the goal of 76.15 mW in power (89.7% of the baseline), but
+its top misses timing, and the bank ports' groups of 48 registers span too
+far for one buffer (design review, P9). The records ``runs/pwr-01-gate-buffers.rst``
+and ``runs/pwr-02-skid-load.rst`` give the causes and the fixes for the
+next trial.

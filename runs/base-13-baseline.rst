@@ -53,15 +53,15 @@ checkout's copy of the configuration), because the top reads a hardened
 block's own run only when that run passed. The results are given in the
 following table (TT, mW; drop in % of 0.7 V).
 
-=================================  ==========  ==========
-Figure                             Whole run   Window
-=================================  ==========  ==========
-tile                               6.275       7.368
-top's own cells                    21.567      25.675
-total                              71.769      84.616
-tile's drop, VDD / VSS             0.14 / 0.16 0.15 / 0.17
-top's drop, VDD / VSS              0.85 / 1.07 0.95 / 1.29
-=================================  ==========  ==========
+=================================  ============  ============
+Figure                             Whole run     Window
+=================================  ============  ============
+tile                               6.275         7.368
+top's own cells                    21.567        25.675
+total                              71.769        84.616
+tile's drop, VDD / VSS             0.14 / 0.16   0.15 / 0.17
+top's drop, VDD / VSS              0.85 / 1.07   0.95 / 1.29
+=================================  ============  ============
 
 The burst draws 18% more than the run's average. The top's drop on VSS at
 the burst's power, 1.29%, stays within its 1.4% share. The breakdown of the

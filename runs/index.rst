@@ -44,6 +44,9 @@ full-08   5f8acb1       release    +23.1         0         +5.5        0        
 full-08   5f8acb1       release    +10.0 (t)     0         +4.6        0         0       42,894 (t)
 base-13   2f32726       release    +23.1         0         +5.5        0         0       2,639
 base-13   2f32726       release    +10.0 (t)     0         +4.6        0         0       42,894 (t)
+pwr-01    9c4c481 (p)   sign-off   +29.1         0         +8.1        0         --      --
+pwr-01    9c4c481 (p)   sign-off   met (t)       0         -0.25       0         --      42,706 (t)
+pwr-02    f37b4e9 (p)   sign-off   -21.3 (t)     -21.3     -0.9        0         --      42,693 (t)
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
 (i) ideal clocks. (f) brought forward to later commits during the run, as
@@ -72,7 +75,10 @@ record check on the power that the new benches lowered, and the release
 verdicts from d14b92b gave SIGNOFF PASS at both levels. Run base-13 is
 ``make signoff`` from a clean clone of release 1.2, the baseline of the
 power work: every step passed, with SIGNOFF PASS at both levels, and its
-databases are byte-equal to run full-08's. Runs ir-01, flat-01 and clock-01 are
+databases are byte-equal to run full-08's. (p) power trials in their own
+clones, from release 1.2's placed tile; their sign-off ran only the power,
+ir and timing checks (records ``pwr-01`` and ``pwr-02``); pwr-02 reuses
+pwr-01's tile. Runs ir-01, flat-01 and clock-01 are
 diagnoses on run full-01's databases and have no row. (t) the top, with the eight tiles; the first full-01 row
 is the tile. (e) built from 847ec72, its ECO and later stages from d42599c;
 final-stage figures. (r) with the top's own

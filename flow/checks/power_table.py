@@ -451,12 +451,12 @@ if macro:
 
 lines += [f"Power by unit, in mW at TT over the same window (run {args.run}). A combinational cell",
           "counts for the units of the registers, ports and tile pins that its fan-out reaches,",
-          "in equal shares.", ""]
-rule = "  ".join("=" * width for width in (6, 30, 8, 9, 9))
-lines += [rule, f"{'Level':<6}  {'Unit':<30}  {'Cells':>8}  {'mW':>9}  {'Share %':>9}", rule]
+          "in equal shares. The share is of the total, with the tile's units counted eight times.", ""]
+rule = "  ".join("=" * width for width in (6, 32, 8, 9, 9))
+lines += [rule, f"{'Level':<6}  {'Unit':<32}  {'Cells':>8}  {'mW':>9}  {'Share %':>9}", rule]
 for level, units, scale in (("tile", tile_units, 1), ("top", top_units, 1)):
     for unit, (power, cells, _) in sorted(units.items(), key=lambda item: -item[1][0]):
-        lines.append(f"{level:<6}  {unit:<30}  {cells:8d}  {power:9.3f}  {100 * power * (8 if level == 'tile' else 1) / total:9.1f}")
+        lines.append(f"{level:<6}  {unit:<32}  {cells:8d}  {power:9.3f}  {100 * power * (8 if level == 'tile' else 1) / total:9.1f}")
 lines += [rule, ""]
 lines += [f"At 96 results per cycle and {period_ns} ns per cycle, the burst takes "
           f"{energy:.3f} pJ per result ({total:.2f} mW in all)."]
