@@ -716,7 +716,7 @@ run that covers it.
      - Groups bounded by their span as well as their count, and a stronger
        clock gate where a gate drives more than one buffer.
      - open
-     - run pwr-02; the next trial
+     - runs pwr-01 (83.0 ps, 84.3 ps) and pwr-02; the next trial
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the

@@ -406,13 +406,15 @@ Run                       Tile      Top own   Total     Timing
 ========================  ========  ========  ========  ============================
 base-13 (release 1.2)     7.368     25.675    84.616    met
 pwr-01 (gate buffers)     6.873     24.606    79.588    hold -0.25 ps at the top,
-                                                        flat hold -0.6 ps
+                                                        flat hold -0.6 ps, clock
+                                                        slew and port skew missed
 pwr-02 (both changes)     6.873     20.913    75.895    setup -21.3 ps, clock slew
                                                         and port skew missed
 ========================  ========  ========  ========  ============================
 
 Run pwr-02 meets the goal of 76.15 mW in power (89.7% of the baseline), but
-its top misses timing, and the bank ports' groups of 48 registers span too
-far for one buffer (design review, P9). The records ``runs/pwr-01-gate-buffers.rst``
+its top misses timing. In both trials the bank ports' groups of 48 registers
+span too far for one buffer, which breaks the top's clock slew and port
+skew bars (design review, P9). The records ``runs/pwr-01-gate-buffers.rst``
 and ``runs/pwr-02-skid-load.rst`` give the causes and the fixes for the
 next trial.

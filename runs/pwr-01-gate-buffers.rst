@@ -79,6 +79,7 @@ tile setup / hold                 +23.1 / +5.5  +29.1 / +8.1
 tile clock slew / port skew       19.8 / 14.2   52.6 / 40.0
 tile clock insertion              199.9         211.1
 top setup / hold (sign-off)       +10.0 / +4.6  met / -0.25
+top clock slew / port skew        35.0 / 17.8   83.0 / 84.3
 flat setup / hold (func)          +9.9 / +3.8   +10.6 / -0.6
 top's drop, VDD / VSS (%)         0.95 / 1.29   0.93 / 1.15
 ================================  ============  ============
@@ -87,6 +88,18 @@ The tile passed its sign-off's power and timing checks. At the top the
 sign-off's slack check failed on one hold endpoint at FF, a scan stitch from
 ``u_bank3.head_word_n[237]_reg`` to a skid entry's SI (-0.25 ps in both
 modes), and flat timing missed hold into the tiles by 0.6 ps at FF. The
+top's clocks check failed too::
+
+    fail port_skew/func/SS/clk: 0.084258 ns (at most 0.04705),
+      u_bank2.head_word_n[290]_reg/CLK at 0.3932, mean 0.4775; 161 of 1253
+      port registers over
+    fail slew/func/TT: 82.987 ps (at most 60),
+      u_bank1.g_skid[1].u_entry.g_group[2].bits[283]_reg/CLK; 293 of 5479
+      pins over
+
+The bank ports' registers behind a gate spread along the spine, so a group
+of 48 can span too far for one buffer (design review, P9); the tile's
+groups are compact and stayed within the limits. The
 saving of 5.0 mW (5.9%) is short of the 10% goal, since the skid entries
 still load every word (run pwr-02 adds that change).
 

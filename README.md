@@ -100,9 +100,10 @@ Power work, open:
   registers (91 ps against 60 at TT) and the port skew bar (78.6 ps against
   47.05 at SS), because the bank ports' register groups of 48 span too far
   for one buffer (design review, P9); trial pwr-01, with the gate buffers
-  alone, draws 79.59 mW (94.1% of the baseline), and misses hold by 0.25 ps
-  at FF on one scan stitch at the top and by 0.6 ps at FF in flat timing
-  into the tiles; these are the goal's first two attempts;
+  alone, draws 79.59 mW (94.1% of the baseline), misses hold by 0.25 ps at
+  FF on one scan stitch at the top and by 0.6 ps at FF in flat timing into
+  the tiles, and misses the same clock slew and port skew bars at the top
+  (83.0 ps, 84.3 ps); these are the goal's first two attempts;
 - the tile with gate buffers reads 52.6 ps of clock slew at TT (limit 60)
   and a port skew of 40.0 ps (sign-off bar 47.05 ps, the specification's
   30 ps), where release 1.2 read 19.8 and 14.2 ps: the 18-register group
