@@ -156,8 +156,10 @@ Reset        Kind                                    Minimum length   At the por
              the fabric on an ``hclk`` edge          periods          release is accepted
 ===========  ======================================  ===============  ===================================
 
-The two resets may be asserted and released in any order. While ``rst_n`` is
-low the AHB slave goes on working. In ``test_mode`` the synchronizer is
+At power-up ``hresetn`` must be asserted no later than ``rst_n``, and
+``rst_n`` must stay low until ``hresetn`` has been low for 3 ``hclk`` periods.
+After power-up the two resets may be asserted and released in any order. While
+``rst_n`` is low the AHB slave goes on working. In ``test_mode`` the synchronizer is
 bypassed and the pin drives the reset tree, so in shift mode ``rst_n`` is timed
 as a synchronous input from the tester.
 

@@ -64,8 +64,9 @@ Port                   Dir  Width  Clock  Budget  Reset  Meaning
 ``scan_out``           out  37            shift   0      chain outputs, 0 in the RTL
 =====================  ===  =====  =====  ======  =====  ==========================================
 
-The budgets are in ps. ``rst_n`` is bounded as an asynchronous input into its
-synchronizer. ``hresetn`` is timed as a synchronous input with the AHB budget.
+In functional mode either clock may run slower than the table gives, as long
+as the ``hclk`` period is at least three ``clk`` periods. The budgets are in
+ps. ``rst_n`` is bounded as an asynchronous input into its synchronizer. ``hresetn`` is timed as a synchronous input with the AHB budget.
 Every output port is driven from a cell near its pin and presents an edge of
 at most 150 ps at SS into the SDC's load (3 fF, 5 fF on the AHB ports). The
 shortest clock-to-output time of every output, for hold at the neighbours, is
@@ -154,8 +155,9 @@ ignored. A word that is not taken must be presented again, because the array
 moves to its next word only after a transfer. A missing word (valid 0 at an
 edge where ready is 1) loses nothing, and the block holds the other tiles until
 the late tile has caught up. After a lone missing word in acceptance cycle
-``A``, with no other missing word or bank stall near it, the ready of every
-other tile is 0 in cycles ``A+8`` and ``A+9`` (specification, section 4.5).
+``A`` (no other missing word, and every ``bankB_ready`` high, from ``A-20`` to
+``A+9``), the ready of every other tile is 0 in cycles ``A+8`` and ``A+9``
+(specification, section 4.5).
 
 3.2 Word order and format
 -------------------------
@@ -258,7 +260,8 @@ not reset, so they show its true state within two ``hclk`` edges and are not
 changed by ``hresetn``. After both resets CFG_VALID reads 0 until the register
 set has been sent to the ``clk`` side, and then 1. BUSY falls at least one
 ``hclk`` cycle after FRAME_ACTIVE at the end of a frame started by an accepted
-START, so the first read that shows FRAME_ACTIVE = 0 still shows BUSY = 1.
+START, so the first read that shows FRAME_ACTIVE = 0 still shows BUSY = 1,
+unless ``hresetn`` acted during the frame, when BUSY falls with FRAME_ACTIVE.
 
 6 Configuration and frames
 ==========================
@@ -270,10 +273,15 @@ Software writes WINDOW, GEOMETRY and the offsets and then writes 1 to START. A
 START is accepted when BUSY reads 0 in the write's data phase. The accepted
 START sets BUSY and sends the whole register set with a start bit to the
 ``clk`` side, which starts the frame once every tile is idle and every bank port
-is empty. BUSY reads 1 from the cycle after the START's data phase until the
+is empty. When no transfer is running, the frame's first cycle comes no later
+than 2 ``hclk`` and 8 ``clk`` cycles after the edge that ends the START's data
+phase. BUSY reads 1 from the cycle after the START's data phase until the
 frame has ended and every word has left the bank ports, and it falls after
-FRAME_ACTIVE (section 5.3). The values that a frame uses are those of the
-registers when its START's transfer takes its snapshot. Writes at any other
+FRAME_ACTIVE (section 5.3). BUSY reads 0 no later than 5 ``hclk`` cycles after
+the frame's last bank transfer. The values that a frame uses are those of the
+registers when its START's transfer takes its snapshot. When no transfer is
+running, the snapshot is taken at the ``hclk`` edge after the one that ends the
+START's data phase, so no write after the START is in it. Writes at any other
 time affect no running frame.
 
 A START that comes while BUSY is 1 is ignored and sets START_IGNORED, which
@@ -313,7 +321,10 @@ transfer                                            when ``rst_n`` ends, the ``c
                                                     held snapshot again and a START in it restarts
                                                     the frame. Otherwise the transfer completes,
                                                     CFG_VALID reads 0, BUSY clears and the register
-                                                    set is sent again without start.
+                                                    set is sent again without start. ``req`` can
+                                                    still be high, and the frame restart, only when
+                                                    the pin falls no later than 3 ``hclk`` and 6
+                                                    ``clk`` cycles after the frame's first cycle.
 ``hresetn`` during a transfer                       the ``hclk`` side returns to idle, drops
                                                     ``req`` and returns the registers to their
                                                     reset values. The held word, start bit
@@ -333,7 +344,9 @@ both resets together                                every register of both domai
                                                     the first transfer after ``hresetn`` until the
                                                     frame ends. Otherwise the reset register set
                                                     is sent without start once both have ended.
-                                                    The order of their release is free.
+                                                    After power-up the order of their release is
+                                                    free (power-up order: specification, section
+                                                    5.3).
 ==================================================  ================================================
 
 6.3 Resets at the ports

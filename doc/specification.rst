@@ -40,6 +40,9 @@ Cells of the top logic         18,440 synthesized
 Placed cells in all            about 134,000 before clock trees and hold buffers
 =============================  ==================================================
 
+In functional mode either clock may run slower than this, as long as the
+``hclk`` period is at least three ``clk`` periods.
+
 The first estimate was 22,000 cells a tile, 15,000 at the top and 191,000 in
 all. The outline of section 7 follows from the synthesized area, so it shrank
 with the count.
@@ -493,7 +496,9 @@ next step. At every edge the arbiter first adds the stage-3 counts and the
 increment of a step that ends at that edge, then clears or lowers the
 deficits, and takes the next step's set from the sums when no step runs or
 the running one ends. Each slot tracker advances in the active output-stage
-cycles of its tile as its record of the holds shows them. If the set were
+cycles of its tile as its record of the holds shows them. The slot is counted
+at the end of the tile's third active output-stage cycle, counting from the
+cycle in which its miss flag is 1. If the set were
 taken again in the second cycle of a step, a tile whose count arrived in the
 first cycle would be held for one cycle only and would lose its phase. The deficits and the slot trackers
 are cleared when the sequencer launches a frame. A step of two cycles keeps
@@ -599,7 +604,8 @@ already ended. When ``rst_n`` aborts a started frame, the synchronized
 completed, which clears ``busy_flag``. BUSY therefore never stays set without
 a frame. ``busy_flag`` is cleared at the ``hclk`` edge after the condition
 holds, so at the end of a started frame BUSY falls at least one ``hclk``
-cycle after FRAME_ACTIVE.
+cycle after FRAME_ACTIVE, unless ``hresetn`` acted during the frame, when BUSY
+falls with FRAME_ACTIVE.
 
 5 Resets
 ========
@@ -682,10 +688,14 @@ unchanged, so the synchronizer must sample the pin low at two edges. A pin
 pulse of 3 periods contains at least three rising edges, and at most one of
 them can fall in the setup and hold window of the first stage, which leaves two
 clean samples. Inside the tile one sample is enough, because both the pin and
-the registered copy hold ``unload_ready`` low. The configuration crossing needs
-no longer reset, because the ``hclk`` side acts on the levels of the
-synchronized ``cfg_valid`` and ``ack``, which stay 0 until the ``clk`` side
-answers.
+the registered copy hold ``unload_ready`` low.
+
+At power-up ``hresetn`` must be asserted no later than ``rst_n``, and
+``rst_n`` must stay low until ``hresetn`` has been low for 3 ``hclk`` periods.
+Until ``hresetn`` acts, ``req`` and the held word, start bit included, are in
+their power-up state, and the ``clk`` side takes a ``req`` that it sees when
+its reset ends (section 4.8), so a frame could start that no START asked for.
+After power-up the two resets may be asserted and released in any order.
 
 ``hresetn`` must be low for at least 3 ``hclk`` periods. The ``hclk`` registers
 need one clean edge. The synchronizers of ``ack``, ``cfg_valid`` and
