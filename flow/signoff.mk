@@ -123,7 +123,8 @@ check-handoff-sdc: $(TOP_SDCS) flow/checks/handoff_sdc.py flow/checks/handoff_sd
 	    2>&1 | tee $(HANDOFF_CHECK_DIR)/check.log
 
 # The functional SDC at SS with clk's insertion 10 ps early must fail the
-# output setup of that corner and mode.
+# output setup of that corner and mode, and the shift SDC at SS with the SEQ
+# Liberty as shipped must find registers without a clock edge.
 check-handoff-sdc-bad: $(TOP_VIEWS)/galatea_cds.func.SS.sdc flow/checks/handoff_sdc.py flow/checks/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECK_DIR)/bad
 	awk '$$1 == "set" && $$2 == "clk_insertion" { $$3 = $$3 - 10 } 1' $(TOP_VIEWS)/galatea_cds.func.SS.sdc \
@@ -135,6 +136,12 @@ check-handoff-sdc-bad: $(TOP_VIEWS)/galatea_cds.func.SS.sdc flow/checks/handoff_
 	fi
 	grep '^FAIL' $(HANDOFF_CHECK_DIR)/bad.log
 	grep -q '^FAIL output_setup/func/SS' $(HANDOFF_CHECK_DIR)/bad.log
+	@if env LIBERTY_AS_SHIPPED=1 $(HANDOFF_CHECK) --sdc-dir $(TOP_VIEWS) --work-dir $(HANDOFF_CHECK_DIR)/shipped \
+	        --modes shift --corners SS > $(HANDOFF_CHECK_DIR)/shipped.log 2>&1; then \
+	    echo "handoff_sdc passed the SEQ Liberty as shipped in shift mode, which must fail"; exit 1; \
+	fi
+	grep '^FAIL' $(HANDOFF_CHECK_DIR)/shipped.log
+	grep -q '^FAIL shift SS: [0-9]* registers without a clock edge' $(HANDOFF_CHECK_DIR)/shipped.log
 
 # ----------------------------------------------------------------------------
 # Sign-off

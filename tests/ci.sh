@@ -37,6 +37,8 @@ step top_coverage_mutants signoff run signoff/galatea_cds.toml --only coverage,m
 step tile_coverage_mutants signoff run signoff/cds_tile.toml --only coverage,mutants --out build/ci/tile_coverage_mutants
 step power_window make check-power-window POWER_WINDOW_LOG=build/ci/top_bench/bench/run.test=workload.log
 step power_window_fails make check-power-window-bad POWER_WINDOW_LOG=build/ci/top_bench/bench/run.test=workload.log
+step liberty_clock_gate make check-liberty-gate
+step liberty_clock_gate_fails make check-liberty-gate-bad
 step skid_equivalence bash tests/skid_equivalence.sh
 step skid_equivalence_fails bash tests/skid_equivalence.sh --must-fail tests/cases/skid_equivalence/pointer_dropped.sed
 step mutant_ports make mutant-ports

@@ -98,7 +98,8 @@ flat-timing:
 
 # Unload data past its budget fails setup into the tiles, a 20 ps slew
 # limit fails the slew count, 200 fF on the bank data ports fails the port
-# edges, and a tile SPEF that does not exist stops the run.
+# edges, a tile SPEF that does not exist stops the run, and the SEQ Liberty
+# as shipped leaves the gated registers without a clock edge in shift mode.
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD_DIR)
 	@if env $(call flat_env,SS,func,tests/cases/flat_timing_late_unload.sdc,$(FLAT_BAD_DIR)) \
@@ -125,6 +126,13 @@ flat-timing-bad:
 	    echo "flat_timing passed without its tile SPEF, which must fail"; exit 1; \
 	fi
 	grep '^FAIL input .*absent.spef is missing' $(FLAT_BAD_DIR)/missing_spef.log
+	@if env $(call flat_env,SS,shift,constraints/galatea_cds.shift.sdc,$(FLAT_BAD_DIR)) \
+	        LIBERTY_AS_SHIPPED=1 \
+	        $(STA) flow/checks/flat_timing.tcl > $(FLAT_BAD_DIR)/liberty_as_shipped.log 2>&1; then \
+	    echo "flat_timing passed shift mode with the SEQ Liberty as shipped, which must fail"; exit 1; \
+	fi
+	grep -E '^(FAIL|registers)' $(FLAT_BAD_DIR)/liberty_as_shipped.log
+	grep -q '^FAIL clocks' $(FLAT_BAD_DIR)/liberty_as_shipped.log
 
 # ----------------------------------------------------------------------------
 # Vt mix
@@ -284,3 +292,24 @@ power-table-bad: flow/checks/power_table.py
 	fi
 	grep '^FAIL' $(POWER_TABLE_BAD)/run.log
 	grep -q '^FAIL power_table: tile: instances sum to' $(POWER_TABLE_BAD)/run.log
+
+# ----------------------------------------------------------------------------
+# Clock edge behind a clock gate in shift mode
+# ----------------------------------------------------------------------------
+# flow/checks/liberty.tcl on one gated register with SE held at 1; the SEQ
+# Liberty as shipped must leave that register without a clock edge.
+.PHONY: check-liberty-gate check-liberty-gate-bad
+LIBERTY_GATE_DIR = $(CHECKS_DIR)/liberty_gate
+
+check-liberty-gate:
+	@mkdir -p $(LIBERTY_GATE_DIR)
+	env LIBERTY_GATE_DIR=$(LIBERTY_GATE_DIR) $(STA) tests/liberty_clock_gate.tcl
+
+check-liberty-gate-bad:
+	@mkdir -p $(LIBERTY_GATE_DIR)
+	@if env LIBERTY_GATE_DIR=$(LIBERTY_GATE_DIR) LIBERTY_AS_SHIPPED=1 \
+	        $(STA) tests/liberty_clock_gate.tcl > $(LIBERTY_GATE_DIR)/as_shipped.log 2>&1; then \
+	    echo "liberty_clock_gate passed the SEQ Liberty as shipped, which must fail"; exit 1; \
+	fi
+	grep '^FAIL' $(LIBERTY_GATE_DIR)/as_shipped.log
+	grep -q '^FAIL liberty_clock_gate: no clock edge at u_gated/CLK' $(LIBERTY_GATE_DIR)/as_shipped.log

@@ -10,8 +10,16 @@ set mode   $::env(CHECK_MODE)
 # ----------------------------------------------------------------------------
 # Netlists, views and parasitics
 # ----------------------------------------------------------------------------
-foreach lib $::env(LIBS_$corner) {
-    read_liberty $lib
+# The SEQ files are read without the clock gates' condition (liberty.tcl),
+# so that shift mode keeps the gated registers' clock.
+source flow/checks/liberty.tcl
+proc stop {message} {
+    puts "FAIL clock_tree $::mode $::corner: $message"
+    exit 1
+}
+read_cell_liberty $::env(LIBS_$corner) $::env(CHECK_WORK_DIR) stop
+if {[liberty_as_shipped]} {
+    puts "SEQ files as shipped (LIBERTY_AS_SHIPPED=1), clock gates' condition kept"
 }
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
@@ -79,22 +87,28 @@ dict for {pin corners} [dict get $latencies clk] {
 }
 set insertion [lindex $latest 0]
 
-# In shift mode the clock gates' test enable is held at 1, and OpenSTA then
-# passes no clock edge through them. Their registers sit on the same tree
-# as in functional mode, where they are counted.
-set unclocked [expr {[llength [all_registers -edge_triggered]] - $count}]
+# Every register must see an edge of clk or hclk; one that sees none is
+# left out of the figures above without a word.
+set unclocked [unclocked_register_pins]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 set top_registers [expr {$count - $tile_registers}]
-puts [format "%s %s: %d registers (%d in the tiles, %d in the top), %d without a clk edge" \
-    $mode $corner $count $tile_registers $top_registers $unclocked]
+puts [format "%s %s: %d registers on clk (%d in the tiles, %d in the top), %d of %d registers without a clock edge" \
+    $mode $corner $count $tile_registers $top_registers [llength $unclocked] [llength [all_registers -clock_pins]]]
 puts [format "    earliest %6.1f ps at %s" {*}$earliest]
 puts [format "    latest   %6.1f ps at %s" {*}$latest]
 
 set failed 0
+if {[llength $unclocked]} {
+    set failed 1
+    foreach pin [lrange $unclocked 0 9] {
+        puts "    no clock edge at $pin"
+    }
+    puts [format "FAIL clock_tree %s %s clocks: %d registers without a clock edge" $mode $corner [llength $unclocked]]
+}
 foreach {item value limit} [list insertion $insertion $::env(CLOCK_INSERTION_LIMIT) \
                                  skew $skew $::env(CLOCK_SKEW_LIMIT)] {
     set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]

@@ -56,12 +56,19 @@ puts "flat timing of galatea_cds, corner $corner, mode $mode"
 # Netlists
 # ----------------------------------------------------------------------------
 # The kit's Liberty has timing groups on output pins (warning 1212), as
-# in every flow stage.
+# in every flow stage. The SEQ files are read without the clock gates'
+# condition (liberty.tcl), so that shift mode keeps the gated registers'
+# clock.
+source flow/checks/liberty.tcl
 suppress_msg 1212
 foreach lib $::env(LIBS_$corner) {
-    quiet "liberty" [list read_liberty [need $lib]]
+    need $lib
 }
+quiet "liberty" [list read_cell_liberty $::env(LIBS_$corner) $report_dir error]
 puts "read liberty        [llength $::env(LIBS_$corner)] files of corner $corner"
+if {[liberty_as_shipped]} {
+    puts "                    SEQ files as shipped (LIBERTY_AS_SHIPPED=1), clock gates' condition kept"
+}
 
 set tile_netlist [need $::env(FLAT_TILE_NETLIST)]
 set top_netlist  [need $::env(FLAT_TOP_NETLIST)]
@@ -113,6 +120,18 @@ if {$::env(FLAT_TILE_SPEF) eq ""} {
 set ::clock_tree_built 1
 quiet "constraints" [list read_sdc [need $sdc]]
 input_line "constraints" $sdc
+
+# ----------------------------------------------------------------------------
+# Clock edge at every register
+# ----------------------------------------------------------------------------
+# A register that no clock edge reaches is timed nowhere, and its paths
+# drop out of every figure below without a word, so any one fails the check.
+set unclocked [unclocked_register_pins]
+set register_count [llength [all_registers -clock_pins]]
+puts [format "registers           %d, %d without a clock edge" $register_count [llength $unclocked]]
+foreach pin [lrange $unclocked 0 9] {
+    puts "  no clock edge at $pin"
+}
 
 # ----------------------------------------------------------------------------
 # Annotation
@@ -287,6 +306,10 @@ puts [format "%-26s %10.1f ps at %s, limit %s ps, %d over it" "output port edge"
 set report $report_dir/flat_${mode}_${corner}.txt
 sta::redirect_file_begin $report
 puts "flat timing of galatea_cds, corner $corner, mode $mode"
+puts [format "registers           %d, %d without a clock edge" $register_count [llength $unclocked]]
+foreach pin $unclocked {
+    puts "  no clock edge at $pin"
+}
 foreach {label value} $figures {
     puts [format "%-26s %10s ps" $label $value]
 }
@@ -316,6 +339,10 @@ puts "paths in $report"
 # Verdict
 # ----------------------------------------------------------------------------
 set failed {}
+if {[llength $unclocked]} {
+    lappend failed clocks
+    puts "FAIL clocks: [llength $unclocked] of $register_count registers without a clock edge"
+}
 if {$setup_worst < 0} {
     lappend failed setup
     puts "FAIL setup: worst slack $setup_worst ps"

@@ -25,27 +25,11 @@ proc need {file} {
 # ----------------------------------------------------------------------------
 suppress_msg 1212
 
-# With test_mode holding SE at 1 in shift mode, OpenSTA passes no clock
-# edge through a clock gate whose CLK to GCLK arc carries the condition
-# (ENA) + (!ENA * SE). The SEQ library is read without it, as the sign-off's
-# timing reads it, so that the gated registers keep their clock.
-foreach lib $::env(LIBS_$corner) {
-    need $lib
-    if {[string match *_SEQ_* [file tail $lib]]} {
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        set removed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-        if {$removed == 0} {
-            fail "$lib holds no clock gate condition to remove"
-        }
-        set lib $work_dir/[file tail $lib]
-        set file [open $lib w]
-        puts -nonewline $file $text
-        close $file
-    }
-    read_liberty $lib
-}
+# The SEQ files are read without the clock gates' condition (liberty.tcl),
+# as the sign-off's timing reads them, so that shift mode keeps the gated
+# registers' clock.
+source flow/checks/liberty.tcl
+read_cell_liberty $::env(LIBS_$corner) $work_dir fail
 read_liberty [need $::env(HANDOFF_TILE_LIB)]
 
 # ----------------------------------------------------------------------------
@@ -72,6 +56,16 @@ if {[namespace exists ::clock_arrival]} {
     fail "$sdc sources the sign-off's sdc.tcl"
 }
 puts "read $sdc"
+
+# Every register must see a clock edge; one that sees none drops out of the
+# figures below without a word.
+set unclocked [unclocked_register_pins]
+if {[llength $unclocked]} {
+    foreach pin [lrange $unclocked 0 9] {
+        puts "no clock edge at $pin"
+    }
+    fail "[llength $unclocked] registers without a clock edge"
+}
 
 # ----------------------------------------------------------------------------
 # Worst slack at registers and at output ports

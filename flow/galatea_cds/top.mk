@@ -309,11 +309,14 @@ top-bumps: $(TOP)/2_floorplan.odb flow/galatea_cds/bumps.py
 # ----------------------------------------------------------------------------
 .PHONY: check-clock-tree check-clock-tree-bad
 
-CLOCK_CHECK_MODES = func shift
-CLOCK_CHECK_CASE  = tests/cases/clock_tree_slow_tap.tcl
+CLOCK_CHECK_MODES   = func shift
+CLOCK_CHECK_CORNERS = $(TOP_CORNERS)
+CLOCK_CHECK_EXTRA   =
+CLOCK_CHECK_CASE    = tests/cases/clock_tree_slow_tap.tcl
 CLOCK_CHECK_LOGS  = $(TOP)/logs/clock_tree
 CLOCK_CHECK_ENV   = TOP_NETLIST=$(TOP)/6_final.v TILE_NETLIST=$(TILE)/6_final.v \
-                    TOP_SPEF=$(TOP)/6_final_%C.spef TILE_SPEF=$(TILE)/6_final_%C.spef
+                    TOP_SPEF=$(TOP)/6_final_%C.spef TILE_SPEF=$(TILE)/6_final_%C.spef \
+                    CHECK_WORK_DIR=$(CLOCK_CHECK_LOGS)
 
 # The corners of one mode run side by side. A run that ends without both
 # verdict lines counts as failed.
@@ -321,13 +324,13 @@ define clock_check
 	@mkdir -p $(CLOCK_CHECK_LOGS)
 	@failed=0; \
 	for mode in $(CLOCK_CHECK_MODES); do \
-	    for corner in $(TOP_CORNERS); do \
-	        env $(CLOCK_CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CASE_TCL=$(1) \
+	    for corner in $(CLOCK_CHECK_CORNERS); do \
+	        env $(CLOCK_CHECK_ENV) $(CLOCK_CHECK_EXTRA) CHECK_MODE=$$mode CHECK_CORNER=$$corner CASE_TCL=$(1) \
 	            sta -no_init -no_splash -exit flow/checks/clock_tree.tcl \
 	            > $(CLOCK_CHECK_LOGS)/$(2)_$${mode}_$$corner.log 2>&1 & \
 	    done; \
 	    wait; \
-	    for corner in $(TOP_CORNERS); do \
+	    for corner in $(CLOCK_CHECK_CORNERS); do \
 	        log=$(CLOCK_CHECK_LOGS)/$(2)_$${mode}_$$corner.log; \
 	        sed -n '/^[a-z]* [A-Z]*: /,$$p' $$log; \
 	        if grep -q '^FAIL' $$log || [ "$$(grep -c '^PASS' $$log)" -ne 2 ]; then \
@@ -349,10 +352,23 @@ check-clock-tree-bad: $(TOP)/6_final.v $(TILE)/6_final.v flow/checks/clock_tree.
 	fi
 	grep '^FAIL' $(CLOCK_CHECK_LOGS)_bad.log
 	grep -q '^FAIL clock_tree func SS skew' $(CLOCK_CHECK_LOGS)_bad.log
+	@if $(MAKE) --no-print-directory check-clock-tree-shipped > $(CLOCK_CHECK_LOGS)_shipped.log 2>&1; then \
+	    echo "check_clock_tree passed the SEQ Liberty as shipped in shift mode, which must fail"; exit 1; \
+	fi
+	grep '^FAIL' $(CLOCK_CHECK_LOGS)_shipped.log
+	grep -q '^FAIL clock_tree shift SS clocks' $(CLOCK_CHECK_LOGS)_shipped.log
 
-.PHONY: check-clock-tree-case
+.PHONY: check-clock-tree-case check-clock-tree-shipped
 check-clock-tree-case:
 	$(call clock_check,$(CLOCK_CHECK_CASE),case)
+
+# The SEQ Liberty as shipped: in shift mode the gated registers lose their
+# clock edge, which must fail.
+check-clock-tree-shipped: CLOCK_CHECK_MODES = shift
+check-clock-tree-shipped: CLOCK_CHECK_CORNERS = SS
+check-clock-tree-shipped: CLOCK_CHECK_EXTRA = LIBERTY_AS_SHIPPED=1
+check-clock-tree-shipped:
+	$(call clock_check,,shipped)
 
 # ----------------------------------------------------------------------------
 # Clock edge at the tile pins against the tile's views
