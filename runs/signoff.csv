@@ -1,17 +1,17 @@
 name,figure,value
 cds_tile,bench_codes_per_cycle,96
-cds_tile,cell_area_um2,2639.15
+cds_tile,cell_area_um2,2644.61
 cds_tile,core_area_um2,4533.56
 cds_tile,die_area_um2,4686.13
 cds_tile,excepted_endpoints,0
 cds_tile,exceptions,4
-cds_tile,hold_slack_ns,0.005534
+cds_tile,hold_slack_ns,0.008104
 cds_tile,period_ns,0.941
-cds_tile,power_mw,6.27522
-cds_tile,setup_slack_ns,0.023088
+cds_tile,power_mw,6.87277
+cds_tile,setup_slack_ns,0.029075
 cds_tile,synth_cells,16236
 cds_tile,timed_endpoints,11786
-cds_tile,wire_length_um,95190.7
+cds_tile,wire_length_um,95411.5
 galatea_cds,bench_codes_per_cycle,96
 galatea_cds,cell_area_um2,5405.16
 galatea_cds,core_area_um2,82678
