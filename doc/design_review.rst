@@ -17,7 +17,7 @@ I2 came up while the design was built, and a review of the two-entry output
 stage added findings O1 to O7. The first full pass (run full-01) left the
 misses C1 to C7, the closure runs full-03 and full-04 the misses C8 to
 C10, and the slew count that flat timing gained in run top-05 the misses C11
-and C12. A reading of release 1.1's hand-off as an integrating chip team
+and C12. A reading of what the project's checks judge added C13 and C14. A reading of release 1.1's hand-off as an integrating chip team
 reads one added the items H1 to H9. The plan to recover drain-burst power
 was reviewed before any change (P1 to P5), and a fresh review of its two
 changes, the buffers behind the clock gates and the skid entries' load,
@@ -479,6 +479,31 @@ run that covers it.
        to 2,043 ps estimated); the bank ports read up to 134 ps there.
      - fixed
      - run full-07 (the five scan outputs at 15.0 to 18.4 ps at SS)
+   * - C13
+     - Flat timing and the clock tree check read the kit's SEQ Liberty as
+       shipped. Its clock gate's CLK to GCLK arc holds the condition
+       (ENA) + (!ENA * SE), and the shift SDC holds SE at 1, so in shift mode
+       no register behind a gate had a clock edge: 25,776 of 27,671
+       registers, with nothing to or from them timed and nothing printed.
+     - medium
+     - ``flow/checks/liberty.tcl`` reads the SEQ files without the condition,
+       as the sign-off reads them, and flat timing, the clock tree check and
+       the hand-off SDC check fail on any register without a clock edge in
+       any mode and corner. Each has a failing case with the SEQ files as
+       shipped, and ``make check-liberty-gate-bad`` shows it on one gated
+       register in CI.
+     - fixed
+     - run flat-02 (release 1.2: shift hold +3.8 ps at FF, not +8.0); run
+       full-09
+   * - C14
+     - The rows of ``signoff/pending`` named whole checks of the top
+       (slack, electrical, clocks), so any new miss of those checks still
+       gave SIGNOFF OPEN, which ``make signoff`` counts as a passed step.
+     - medium
+     - Each row is keyed on the items that its reason names, as the sign-off
+       prints them, and a row under which nothing fails is removed.
+     - fixed
+     - run full-09
    * - H1
      - In release 1.1 the drain burst and the random runs drew each tile's
        offset as -4096 in one frame in six, which clamps every result of
@@ -716,7 +741,10 @@ run that covers it.
      - Groups bounded by their span as well as their count, and a stronger
        clock gate where a gate drives more than one buffer.
      - open
-     - runs pwr-01 (83.0 ps, 84.3 ps) and pwr-02; the next trial
+     - runs pwr-01 (83.0 ps, 84.3 ps) and pwr-02; run full-09, where the
+       late group also fails flat hold (-16.3 ps at SS, -5.5 ps at FF) and
+       the flat clock tree check (insertion 619.1 ps, skew 218.4 ps at SS);
+       the next trial
 
 The first review also checked and found sound the frame and bank arithmetic,
 the tile outline and pin pitch, the east-edge pin count, the spine routing, the

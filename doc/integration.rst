@@ -337,7 +337,8 @@ mode and corner.
 Run full-08, the release run of release 1.2 (``make signoff`` from a clean
 clone of commit 5f8acb1), gave SIGNOFF PASS at both levels in its release
 runs, and ``signoff/pending`` is empty. Flat timing of the two levels'
-netlists passes setup, hold, slew and port edges in both modes: +9.9 ps of
+netlists passes setup, hold, slew and port edges in both modes, with every
+register clocked in both (run flat-02, on release 1.2 rebuilt): +9.9 ps of
 setup at SS and +3.8 ps of hold at FF, no cell input over its slew limit, and
 no output port over 150 ps (worst 42.6 ps). The top reaches each tile input
 with the views' driving cell beside it where the wire ahead is long, and with

@@ -1377,7 +1377,9 @@ modes, the layout, the power grid, static IR drop, DRC and LVS. These checks
 run in ``make signoff``, outside continuous integration. The project's own
 scripts cover scan shift through every chain (``tests/scan_shift.sh``), flat
 timing across the hierarchy (``flow/checks/flat_timing.tcl``), clock insertion
-and skew across the levels (``flow/checks/clock_tree.tcl``), the Vt mix
+and skew across the levels (``flow/checks/clock_tree.tcl``), both failing on
+any register without a clock edge in either mode (``flow/checks/liberty.tcl``
+reads the clock gates' Liberty as the sign-off does), the Vt mix
 (``flow/checks/vt_mix.py``), utilization (``flow/checks/utilization.tcl``),
 the static drop of each tile instance (``flow/checks/ir_instances.py``), the
 clock edge at each tile pin against the tile's views

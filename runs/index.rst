@@ -47,6 +47,8 @@ base-13   2f32726       release    +10.0 (t)     0         +4.6        0        
 pwr-01    9c4c481 (p)   sign-off   +29.1         0         +8.1        0         --      --
 pwr-01    9c4c481 (p)   sign-off   met (t)       0         -0.25       0         --      42,706 (t)
 pwr-02    f37b4e9 (p)   sign-off   -21.3 (t)     -21.3     -0.9        0         --      42,693 (t)
+full-09   45618b4       sign-off   +29.1         0         +8.1        0         0       2,645
+full-09   45618b4 (k)   sign-off   -21.3 (t)     -21.3     -0.9        0         0       --
 ========  ============  =========  ============  ========  ==========  ========  ======  ===========
 
 (i) ideal clocks. (f) brought forward to later commits during the run, as
@@ -79,7 +81,12 @@ databases are byte-equal to run full-08's. (p) power trials in their own
 clones, from release 1.2's placed tile; their sign-off ran only the power,
 ir and timing checks (records ``pwr-01`` and ``pwr-02``); pwr-02 reuses
 pwr-01's tile. Runs ir-01, flat-01 and clock-01 are
-diagnoses on run full-01's databases and have no row. (t) the top, with the eight tiles; the first full-01 row
+diagnoses on run full-01's databases and have no row; run flat-02 rebuilt
+release 1.2 to GDS and timed it flat with every register clocked, and has no
+row either (its stage figures are run full-08's). Run full-09 (k) is ``make
+signoff`` from a clean clone of ``main``'s design (45618b4), its tile signed
+off again with ``--record`` and its top's sign-off run by hand from 5a2eef8
+with the pending rows keyed on their items (its record says what ran). (t) the top, with the eight tiles; the first full-01 row
 is the tile. (e) built from 847ec72, its ECO and later stages from d42599c;
 final-stage figures. (r) with the top's own
 detailed-route and fill stages, committed in 847ec72. The DRC figures of

@@ -13,16 +13,16 @@ cds_tile,synth_cells,16236
 cds_tile,timed_endpoints,11786
 cds_tile,wire_length_um,95411.5
 galatea_cds,bench_codes_per_cycle,96
-galatea_cds,cell_area_um2,5405.16
+galatea_cds,cell_area_um2,5203.57
 galatea_cds,core_area_um2,82678
 galatea_cds,die_area_um2,82933.2
 galatea_cds,excepted_endpoints,650
 galatea_cds,exceptions,16
-galatea_cds,hold_slack_ns,0.004573
+galatea_cds,hold_slack_ns,-0.000904
 galatea_cds,max_delays_ns,10.941
 galatea_cds,period_ns,0.941
-galatea_cds,power_mw,71.769
-galatea_cds,setup_slack_ns,0.010014
-galatea_cds,synth_cells,18440
+galatea_cds,power_mw,75.8952
+galatea_cds,setup_slack_ns,-0.021274
+galatea_cds,synth_cells,18432
 galatea_cds,timed_endpoints,34693
-galatea_cds,wire_length_um,826844
+galatea_cds,wire_length_um,822607

@@ -25,7 +25,10 @@ release run of release 1.2; run base-13 rebuilt that release from a clean
 clone with byte-equal databases and is the baseline of the power work, and
 the power and static drop rows are measured in its drain-burst window.
 Runs pwr-01 and pwr-02 are trials of the power changes on `main`, which are
-not signed off.
+not signed off. Run flat-02 rebuilt release 1.2 again and timed it flat with
+every register clocked in shift mode; run full-09 rebuilt `main`'s design
+from a clean clone (commit 45618b4) and signed it off with the pending rows
+keyed on their items.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,15 +45,15 @@ not signed off.
 | top setup at SS / hold at FF | 0 or better | +10.0 ps / +4.6 ps | full-08 |
 | top static drop, own share | 1.4% | 0.95% (VDD), 1.29% (VSS) in the drain burst (0.85% / 1.07% over the whole run) | base-13 |
 | static drop, tile instance, both levels | 2.4%; 3% at 1.25 times the power | worst 0.58% (`u_tile3`, VSS), 0.72% at 1.25 times; top cells 1.62% at 1.25 times, in the drain burst | base-13 |
-| clock tree, flat across tiles and top | insertion within 600 ps, skew within 100 ps | 488.6 ps, 62.5 ps at SS | full-08 |
+| clock tree, flat across tiles and top | insertion within 600 ps, skew within 100 ps, every register clocked | 488.6 ps, 62.5 ps at SS in both modes; all 27,671 registers clocked | full-08, flat-02 |
 | clock slew (sign-off, TT) | 60 ps | 34.96 ps | full-08 |
 | port skew of `clk` (SS) | 47.05 ps | 17.8 ps | full-08 |
 | data slew (SS) | 0.32 ns | 0.2821 ns | full-08 |
 | output port edge (SS) | at most 150 ps at the SDC's load | 42.6 ps (`ahb_hrdata[29]`), bank ports 40.7 ps | full-08 |
 | clock edge at the tile pins | within 8 ps of the views | within 3.6 ps at SS, TT and FF | full-08 |
-| flat timing across the levels | 0 or better, no cell input over its slew limit | setup +9.9 ps at SS, hold +3.8 ps at FF (func), setup +614.9 ps at SS, hold +8.0 ps at FF (shift); no pin over its slew limit | full-08 |
+| flat timing across the levels | 0 or better, no cell input over its slew limit, every register clocked | setup +9.9 ps at SS, hold +3.8 ps at FF (func), setup +614.9 ps at SS, hold +3.8 ps at FF (shift); no pin over its slew limit; all 27,671 registers clocked in both modes | flat-02 |
 | SLVT share | at most 32% | 1.8% of 185,180 cells | full-08 |
-| power, drain burst (TT) | at most 90% of release 1.2's, 76.15 mW | release 1.2: 84.62 mW in the burst window (7.37 mW each tile, 25.68 mW the top's own cells, 0.829 pJ per result), 71.77 mW over the whole run; trial pwr-02: 75.90 mW (6.87 / 20.91 mW, 0.744 pJ), timing and clock targets not met; trial pwr-01 (gate buffers alone): 79.59 mW (6.87 / 24.61 mW, 0.780 pJ) | base-13, pwr-01, pwr-02 |
+| power, drain burst (TT) | at most 90% of release 1.2's, 76.15 mW | release 1.2: 84.62 mW in the burst window (7.37 mW each tile, 25.68 mW the top's own cells, 0.829 pJ per result), 71.77 mW over the whole run; `main` (run full-09, as trial pwr-02): 75.90 mW (6.87 / 20.91 mW, 0.744 pJ), timing and clock targets not met; trial pwr-01 (gate buffers alone): 79.59 mW (6.87 / 24.61 mW, 0.780 pJ) | base-13, pwr-01, pwr-02, full-09 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels with `--release` (tile 28 passed, top 30 passed) | full-08 |
 | coverage | 90% lines and branches | tile 100% / 100%, top 99.6% / 99.1% | full-08 |
 | mutants | 26 of 30, 14 of 20 in control | tile 29/30 and 20/20 (28/30 and 19/20 by the top bench alone), top 29/30 and 20/20 | full-08 |
@@ -62,10 +65,58 @@ at both levels in its release run (run full-08), and again in run base-13,
 which rebuilt it from a clean clone with every step of `make signoff`
 passing. The commits since then carry the work toward release 1.3, which
 must cut the drain-burst power by at least 10% with the same ports and every
-other target met. `main` is not signed off: its power changes are on trial,
-and the power goal stands in `signoff/pending`. Figures of this section come
-from runs base-13 (commit 2f32726), pwr-01 and pwr-02 (commits named in
-their records); the status is that of the last commit.
+other target met. `main` is not signed off: run full-09, its design rebuilt
+from a clean clone of 45618b4, gives SIGNOFF PASS at the tile and SIGNOFF
+OPEN at the top, and its misses stand in `signoff/pending` item by item. Figures of this section come from
+runs base-13 (commit 2f32726), pwr-01 and pwr-02 (commits named in their
+records), flat-02 (2f32726 built, scripts of 6c62877) and full-09 (45618b4
+built, sign-off and scripts of a1064f0); the status is that of the last
+commit.
+
+Checks, closed:
+
+- flat timing, the clock tree check and the stand-alone SDC check read the
+  kit's SEQ Liberty without the clock gates' condition
+  (`flow/checks/liberty.tcl`), as the sign-off does, and fail on any
+  register without a clock edge in any mode and corner; before, shift mode
+  left 25,776 of 27,671 registers, all those behind a clock gate, without a
+  clock and untimed (design review, C13). Each check has a failing case with
+  the SEQ files as shipped, and `make check-liberty-gate-bad` shows it on
+  one gated register in CI. On release 1.2 (run flat-02) flat shift hold at
+  FF is +3.8 ps, not the +8.0 ps that the table gave before, and every
+  session passes;
+- `signoff/pending` names items, not checks (`galatea_cds:slack:setup/func/SS`
+  and the like), so any other failing item of a check fails the verdict
+  (C14); the power goal's row is gone, since run full-09 meets it;
+- `runs/signoff.csv` holds run full-09's figures of both levels (written by
+  `--record`), so the record check compares a rebuild of `main` with that
+  run; release 1.2's record stays in its tag;
+- the interface specification, the specification and the integration notes
+  give the power-up order of the resets, the functional clock range (the
+  `hclk` period at least three `clk` periods), BUSY's fall after `hresetn`,
+  the snapshot edge, the bounds from START to the frame and from the last
+  bank transfer to BUSY's fall, the span in which `rst_n` can restart a
+  frame, the quiet span around a lone missing word and the cycle in which
+  the catch-up counts a slot.
+
+`main`, open (run full-09):
+
+- the top's sign-off misses, each a pending row: setup -21.3 ps at SS
+  (`bank2_ready` to `u_bank2.skid_count[1]`), hold -0.9 ps at FF on one scan
+  stitch in both modes, three gate-buffer inputs at 387 ps against 320 in
+  both modes, and the clock slew and port skew of the bank ports' gated
+  groups (design review, P9): 91 ps of clock slew at TT against 60 in both
+  modes, port skew 78.6 ps at SS and 54.5 ps at TT against 47.05;
+- flat timing (pending row `flat_timing`): setup -9.1 ps at SS, hold -16.3 ps
+  at SS and -5.5 ps at FF from the tiles' `out_data` into the skid group
+  behind that ICGx1, and four pins over their slew limit at SS;
+- the clock tree check (pending row `clock_tree`): insertion 619.1 ps at SS
+  (limit 600) at that group and skew 218.4 ps at SS (limit 100), the heads
+  clocked at 400.7 ps; release 1.2 read 488.6 and 62.5 ps;
+- the stand-alone SDC check (pending row `handoff_sdc`): the hand-off SDCs
+  hold release 1.2's clock figures, which the gate buffers moved, so their
+  slacks differ from the sign-off's by up to 13.2 ps against 0.5 (P8); `make
+  handoff` and `--release` verdicts were not run on `main`.
 
 Power work, closed:
 
@@ -91,15 +142,15 @@ Power work, closed:
 
 Power work, open:
 
-- the power goal (`galatea_cds:goals:power_mw` pending): trial pwr-02, with
-  both changes (the design of `main`), draws 75.90 mW in the burst, within
-  the goal, but its top misses setup by 21.3 ps at SS (a hold cell that the
-  ECO put on a `bank2_ready` net shared with the skid count), hold by 0.9 ps
-  on one scan stitch, the data slew limit at three gate-buffer inputs driven
-  by an ICGx1 (387 ps against 320), the clock slew limit at 162 bank-port
-  registers (91 ps against 60 at TT) and the port skew bar (78.6 ps against
-  47.05 at SS), because the bank ports' register groups of 48 span too far
-  for one buffer (design review, P9); trial pwr-01, with the gate buffers
+- the power goal is met by `main`'s design (run full-09, as trial pwr-02:
+  75.90 mW in the burst, the sign-off's goals check passing), but not with
+  the other targets: its top misses setup by 21.3 ps at SS (a hold cell that
+  the ECO put on a `bank2_ready` net shared with the skid count), hold by
+  0.9 ps on one scan stitch, the data slew limit at three gate-buffer inputs
+  driven by an ICGx1 (387 ps against 320), the clock slew limit at 162
+  bank-port registers (91 ps against 60 at TT) and the port skew bar (78.6 ps
+  against 47.05 at SS, 54.5 ps at TT), because the bank ports' register
+  groups of 48 span too far for one buffer (design review, P9); trial pwr-01, with the gate buffers
   alone, draws 79.59 mW (94.1% of the baseline), misses hold by 0.25 ps at
   FF on one scan stitch at the top and by 0.6 ps at FF in flat timing into
   the tiles, and misses the same clock slew and port skew bars at the top
@@ -150,7 +201,8 @@ Release 1.2, closed:
   `make signoff` (H4);
 - both levels from a clean checkout to GDS and views with SIGNOFF PASS in
   their release runs (run full-08), and flat timing of both netlists passing
-  setup, hold, slew and port edges in both modes;
+  setup, hold, slew and port edges in both modes, with every register
+  clocked in shift mode too (run flat-02);
 - the project's scripts of run full-08: both floorplan checks, scan shift
   through all 37 chains, four-state reset, flat timing, clock insertion and
   skew flat across the levels, the tile clock edge, the hand-off with its
