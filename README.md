@@ -70,7 +70,8 @@ from a clean clone of 45618b4, gives SIGNOFF PASS at the tile and SIGNOFF
 OPEN at the top, and its misses stand in `signoff/pending` item by item. Figures of this section come from
 runs base-13 (commit 2f32726), pwr-01 and pwr-02 (commits named in their
 records), flat-02 (2f32726 built, scripts of 6c62877) and full-09 (45618b4
-built, sign-off and scripts of a1064f0); the status is that of the last
+built, sign-off of a1064f0, the project's scripts unchanged since 6c62877);
+the status is that of the last
 commit.
 
 Checks, closed:
