@@ -272,21 +272,23 @@ unless ``hresetn`` acted during the frame, when BUSY falls with FRAME_ACTIVE.
 Software writes WINDOW, GEOMETRY and the offsets and then writes 1 to START. A
 START is accepted when BUSY reads 0 in the write's data phase. The accepted
 START sets BUSY and sends the whole register set with a start bit to the
-``clk`` side, which starts the frame once every tile is idle and every bank port
-is empty. When no transfer is running, the frame's first cycle comes no later
-than 2 ``hclk`` and 8 ``clk`` cycles after the edge that ends the START's data
-phase. BUSY reads 1 from the cycle after the START's data phase until the
+``clk`` side, which starts the frame once every tile is idle and every bank
+port is empty. When no transfer is running, the frame's first cycle comes no
+later than 2 ``hclk`` and 8 ``clk`` cycles after the edge that ends the START's
+data phase. BUSY reads 1 from the cycle after the START's data phase until the
 frame has ended and every word has left the bank ports, and it falls after
 FRAME_ACTIVE (section 5.3). BUSY reads 0 no later than 5 ``hclk`` cycles after
-the frame's last bank transfer. The values that a frame uses are those of the
-registers when its START's transfer takes its snapshot. When no transfer is
-running, the snapshot is taken at the ``hclk`` edge after the one that ends the
-START's data phase, so no write after the START is in it. Writes at any other
-time affect no running frame.
+the frame's last bank transfer, or 12 ``hclk`` cycles after the edge that ends
+the START's data phase when no transfer is running, whichever is later. The
+values that a frame uses are those of the registers when its START's transfer
+takes its snapshot. When no transfer is running, the snapshot is taken at the
+``hclk`` edge after the one that ends the START's data phase, so no write after
+the START is in it. Writes at any other time affect no running frame.
 
 A START that comes while BUSY is 1 is ignored and sets START_IGNORED, which
 stays set until software writes 1 to it. A frame with ``W`` or ``H`` equal to 0
-has no words and ends at once.
+has no words and ends at once; BUSY then reads 0 within the 12 ``hclk`` cycles
+of the bound above.
 
 6.2 Requests that meet
 ----------------------
