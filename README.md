@@ -60,45 +60,35 @@ keyed on their items.
 
 ## Status
 
-Release 1.2 (tag `release-1.2`) is the signed-off release: **SIGNOFF PASS**
-at both levels in its release run (run full-08), and again in run base-13,
+Release 1.2 (commit 2f32726) is the signed-off release: **SIGNOFF PASS** at
+both levels in its release run (run full-08), and again in run base-13,
 which rebuilt it from a clean clone with every step of `make signoff`
 passing. The commits since then carry the work toward release 1.3, which
 must cut the drain-burst power by at least 10% with the same ports and every
 other target met. `main` is not signed off: run full-09, its design rebuilt
 from a clean clone of 45618b4, gives SIGNOFF PASS at the tile and SIGNOFF
-OPEN at the top, and its misses stand in `signoff/pending` item by item. Figures of this section come from
-runs base-13 (commit 2f32726), pwr-01 and pwr-02 (commits named in their
-records), flat-02 (2f32726 built, scripts of 6c62877) and full-09 (45618b4
-built, sign-off of a1064f0, the project's scripts unchanged since 6c62877);
-the status is that of the last
-commit.
+OPEN at the top, and its misses stand in `signoff/pending` item by item.
+Figures of this section come from runs base-13 (commit 2f32726), pwr-01 and
+pwr-02 (commits named in their records), flat-02 (2f32726 built, scripts of
+6c62877) and full-09 (45618b4 built, sign-off of a1064f0, the project's
+scripts unchanged since 6c62877); the status is that of the last commit.
 
 Checks, closed:
 
 - flat timing, the clock tree check and the stand-alone SDC check read the
   kit's SEQ Liberty without the clock gates' condition
   (`flow/checks/liberty.tcl`), as the sign-off does, and fail on any
-  register without a clock edge in any mode and corner; before, shift mode
-  left 25,776 of 27,671 registers, all those behind a clock gate, without a
-  clock and untimed (design review, C13). Each check has a failing case with
-  the SEQ files as shipped, and `make check-liberty-gate-bad` shows it on
-  one gated register in CI. On release 1.2 (run flat-02) flat shift hold at
-  FF is +3.8 ps, not the +8.0 ps that the table gave before, and every
-  session passes;
+  register without a clock edge in any mode and corner (design review, C13).
+  Each check has a failing case with the SEQ files as shipped, and `make
+  check-liberty-gate-bad` shows it on one gated register in CI. On release
+  1.2 (run flat-02) every flat session passes, with shift hold at FF
+  +3.8 ps;
 - `signoff/pending` names items, not checks (`galatea_cds:slack:setup/func/SS`
   and the like), so any other failing item of a check fails the verdict
-  (C14); the power goal's row is gone, since run full-09 meets it;
+  (C14);
 - `runs/signoff.csv` holds run full-09's figures of both levels (written by
   `--record`), so the record check compares a rebuild of `main` with that
-  run; release 1.2's record stays in its tag;
-- the interface specification, the specification and the integration notes
-  give the power-up order of the resets, the functional clock range (the
-  `hclk` period at least three `clk` periods), BUSY's fall after `hresetn`,
-  the snapshot edge, the bounds from START to the frame and from the last
-  bank transfer to BUSY's fall, the span in which `rst_n` can restart a
-  frame, the quiet span around a lone missing word and the cycle in which
-  the catch-up counts a slot.
+  run; release 1.2's record is the one in commit 2f32726.
 
 `main`, open (run full-09):
 
@@ -253,17 +243,17 @@ The die is 472.554 x 175.500 um (82,933 um2) with tiles of 107.136 x 43.740 um
 
 ### Release 1.2
 
-Release 1.2 is the commit tagged `release-1.2`. It carries the corrections
-that a reading of release 1.1's hand-off returned (design review, items H1
-to H9). Its figures come from run full-08 (`runs/full-08-release.rst`):
-`make -j2 signoff` from a clean clone of 5f8acb1 in an empty build folder
-that nothing else touched, then `signoff run --release` on both levels from
-a checkout of d14b92b on that build. Both levels' sign-offs inside `make
-signoff` failed their record check alone, because the new benches' drain
-burst lowered the power (tile 6.275 mW against 6.499 mW recorded, top
-71.77 mW against 73.81 mW); the record was rewritten from the trial build
-of run top-06, whose databases are byte-equal to run full-08's, before the
-release verdicts. Every project script of the run passed.
+Release 1.2 is commit 2f32726. It carries the corrections that a reading of
+release 1.1's hand-off returned (design review, items H1 to H9). Its figures
+come from run full-08 (`runs/full-08-release.rst`): `make -j2 signoff` from
+a clean clone of 5f8acb1 in an empty build folder that nothing else touched,
+then `signoff run --release` on both levels from a checkout of d14b92b on
+that build. Both levels' sign-offs inside `make signoff` failed their record
+check alone, because the new benches' drain burst lowered the power (tile
+6.275 mW against 6.499 mW recorded, top 71.77 mW against 73.81 mW); the
+record was rewritten from the trial build of run top-06, whose databases are
+byte-equal to run full-08's, before the release verdicts. Every project
+script of the run passed.
 
 - Benches: the drain burst and the random runs draw sensor data, so that
   most results are unclamped, with cover points for every lane of every
@@ -289,17 +279,16 @@ release verdicts. Every project script of the run passed.
 
 ### Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`. Its figures come from run
-full-07 (`runs/full-07-closure.rst`): `make -j2 signoff` from a clean clone
-of 606bb49 in an empty build folder, then `signoff run --release` on both
+Release 1.1 is commit 6ebe4c0. Its figures come from run full-07
+(`runs/full-07-closure.rst`): `make -j2 signoff` from a clean clone of
+606bb49 in an empty build folder, then `signoff run --release` on both
 levels from a checkout of 31ff35f on that build. The commits after 606bb49
 change the tile bench (one more check in its reset run), the stand-alone
 SDCs' clock figures, a comment of the ECO script, documents and run records;
-none changes what a stage of the flow builds. A forced `make` started
-by mistake in the build folder during the run rewrote the tile's early
+none changes what a stage of the flow builds. A forced `make` started by
+mistake in the build folder during the run rewrote the tile's early
 databases with equal ones and deleted its routed database, which was
-restored from run full-04's equal build; the run record says what was
-rerun.
+restored from run full-04's equal build; the run record says what was rerun.
 
 - Changes since release 1.0: the top's placement puts the views' driving
   cell (BUFx2) beside every tile input whose driver lies over 20 um away,
@@ -320,11 +309,11 @@ rerun.
   wires, which no check of that release judged (design review, item C11).
   Release 1.1 fixes it.
 
-Release 1.0 is commit 156c4e2 (tag `release-1.0`), from run full-04
+Release 1.0 is commit 156c4e2, from run full-04
 (`runs/full-04-release.rst`). It gave SIGNOFF PASS at both levels, but flat
 timing missed by 16.0 ps of setup and 9.5 ps of hold into the tiles (design
-review, items C8 and C9), and its tile inputs carried the slew misses of item
-C11; it is not fit for tape-out.
+review, items C8 and C9), and its tile inputs carried the slew misses of
+item C11; it is not fit for tape-out.
 
 ## Hand-off views
 
