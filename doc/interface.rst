@@ -278,17 +278,18 @@ later than 2 ``hclk`` and 8 ``clk`` cycles after the edge that ends the START's
 data phase. BUSY reads 1 from the cycle after the START's data phase until the
 frame has ended and every word has left the bank ports, and it falls after
 FRAME_ACTIVE (section 5.3). BUSY reads 0 no later than 5 ``hclk`` cycles after
-the frame's last bank transfer, or 12 ``hclk`` cycles after the edge that ends
-the START's data phase when no transfer is running, whichever is later. The
-values that a frame uses are those of the registers when its START's transfer
-takes its snapshot. When no transfer is running, the snapshot is taken at the
-``hclk`` edge after the one that ends the START's data phase, so no write after
-the START is in it. Writes at any other time affect no running frame.
+the frame's last bank transfer or 10 ``hclk`` cycles after its first cycle,
+whichever is later. The values that a frame uses are those of the registers
+when its START's transfer takes its snapshot. When no transfer is running, the
+snapshot is taken at the ``hclk`` edge after the one that ends the START's data
+phase, so no write after the START is in it. Writes at any other time affect no
+running frame.
 
 A START that comes while BUSY is 1 is ignored and sets START_IGNORED, which
 stays set until software writes 1 to it. A frame with ``W`` or ``H`` equal to 0
-has no words and ends at once; BUSY then reads 0 within the 12 ``hclk`` cycles
-of the bound above.
+has no words and ends at once. When no transfer is running, BUSY then reads 0
+no later than 12 ``hclk`` cycles after the edge that ends the START's data
+phase.
 
 6.2 Requests that meet
 ----------------------
